@@ -163,8 +163,8 @@ scaling window offsets of the current and the reference picture:
      - Luma
      - Chroma (4:2:0)
    * - ``S``
-     - ``((pos - 2*cur_off) << 4 + mv) * ratio``
-     - ``((pos - cur_off) << 5 + mv) * ratio + add``
+     - ``(((pos - 2*cur_off) << 4) + mv) * ratio``
+     - ``(((pos - cur_off) << 5) + mv) * ratio + add``
    * - rounded base ``B``
      - ``Sign(S) * ((Abs(S) + 128) >> 8)``
      - ``Sign(S) * ((Abs(S) + 256) >> 9)``
@@ -198,20 +198,23 @@ table of each direction is chosen as H.266 chooses it:
      - Luma
      - Chroma
    * - ``ratio`` above 28672
-     - 2x table (8 taps)
+     - 2x table (8 taps), or its 6-tap affine form for ``affine4x4`` on a 4 x 4 block
      - 2x table (4 taps)
    * - ``ratio`` above 20480
-     - 1.5x table (8 taps)
+     - 1.5x table (8 taps), or its 6-tap affine form for ``affine4x4`` on a 4 x 4 block
      - 1.5x table (4 taps)
    * - ``affine4x4`` and a 4 x 4 luma block
      - affine 6-tap table
      - regular table
-   * - ``hpel_if`` and phase 8
+   * - ``hpel_if``, ``ratio`` exactly 16384 and phase 8
      - alternative half-sample filter
      - regular table
    * - otherwise
      - regular 16-phase table
      - regular 32-phase table
+
+Each direction is chosen on its own ratio, so a block can take the 2x table in one
+direction and the regular table in the other.
 
 The reference sample at a position outside the reference picture is the nearest sample
 inside it, as H.266 clamps the coordinates. The reference cache supplies those samples
@@ -277,8 +280,10 @@ every cycle in which ``fill_valid`` is high, and it ignores ``fill_valid`` while
 is asserted and until the main reset has ended (see Resets). The cache must send no beat
 that the block did not request.
 
-The block requests only beats that it will read, and a beat that is already in its
-window or already requested is not requested again. Several requests may be
+The block requests only beats that it will read. A beat that is already in its window
+or already requested is not requested again, except when it lies between two missing
+beats of the same row, because a request is one run of beats. The cache then sends that
+beat again, with the same samples. Several requests may be
 outstanding. The request rate is limited by ``req_ready`` alone.
 
 Configuration registers
@@ -359,8 +364,10 @@ Configuration writes
 
 The configuration (``CTRL``, ``CHROMA``, ``CUR_WIN`` and ``REF_WIN``) is copied into
 ``clk`` as a whole by a four-phase handshake. A write completes (``pready`` high) only
-after ``clk`` has loaded the new configuration. From the first cycle of the write's
-access phase, ``cmd_ready`` stays low until the load. ``clk`` loads the configuration only
+after ``clk`` has loaded the new configuration. Once the write's request has passed the
+synchronizers into ``clk`` (about one ``pclk`` and four ``clk`` cycles after the access
+phase begins), ``cmd_ready`` stays low until the load. A command accepted before that
+uses the old configuration. ``clk`` loads the configuration only
 once every accepted command has derived all of its sample positions, so each command
 uses the whole configuration that was in force when it was accepted, and a command that
 is accepted after a write completes uses that write. A write can therefore take as long
@@ -413,13 +420,16 @@ synchronously.
        clears the counters. ``req_valid`` and ``pred_valid`` fall within four cycles of
        the assertion, ``cmd_ready`` is low, and ``fill_valid`` is ignored. The APB
        registers keep their values. Reads of counters complete at once with
-       ``pslverr`` while ``STATUS.MAIN_RESET`` is 1; other accesses proceed. When the
+       ``pslverr`` while ``STATUS.MAIN_RESET`` is 1; other accesses proceed. A counter
+       read that overlaps the start or the end of the reset returns either ``pslverr``,
+       the value from before the reset, or 0. When the
        reset ends, the configuration is loaded into ``clk`` again without any software
        action, and only then can ``cmd_ready`` rise.
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - Returns the APB registers to their reset values. ``pready`` is low during the
-       reset. Accepted commands finish with the configuration that they had.
+     - Returns the APB registers to their reset values. An access that ends within two
+       ``pclk`` cycles of the assertion may still complete; after that ``pready`` stays
+       low until the reset has ended. Accepted commands finish with the configuration that they had.
        ``cmd_ready`` falls within 3 ``pclk`` cycles and 4 ``clk`` cycles of the
        assertion. When
        the reset ends, the reset values are loaded into ``clk``, so ``ENABLE`` is 0 and

@@ -3,14 +3,16 @@
 package rpr_pkg;
 
   // coefficient tables
-  localparam logic [2:0] TSEL_LUMA      = 3'd0;
-  localparam logic [2:0] TSEL_LUMA_HPEL = 3'd1;
-  localparam logic [2:0] TSEL_LUMA_AFF  = 3'd2;
-  localparam logic [2:0] TSEL_LUMA_R15  = 3'd3;
-  localparam logic [2:0] TSEL_LUMA_R20  = 3'd4;
-  localparam logic [2:0] TSEL_CHROMA    = 3'd5;
-  localparam logic [2:0] TSEL_CHROMA_R15 = 3'd6;
-  localparam logic [2:0] TSEL_CHROMA_R20 = 3'd7;
+  localparam logic [3:0] TSEL_LUMA      = 4'd0;
+  localparam logic [3:0] TSEL_LUMA_HPEL = 4'd1;
+  localparam logic [3:0] TSEL_LUMA_AFF  = 4'd2;
+  localparam logic [3:0] TSEL_LUMA_R15  = 4'd3;
+  localparam logic [3:0] TSEL_LUMA_R20  = 4'd4;
+  localparam logic [3:0] TSEL_CHROMA    = 4'd5;
+  localparam logic [3:0] TSEL_CHROMA_R15 = 4'd6;
+  localparam logic [3:0] TSEL_CHROMA_R20 = 4'd7;
+  localparam logic [3:0] TSEL_LUMA_AFF_R15 = 4'd8;
+  localparam logic [3:0] TSEL_LUMA_AFF_R20 = 4'd9;
 
   // window geometry
   localparam int WINDOW_ROWS   = 128;
@@ -35,7 +37,7 @@ package rpr_pkg;
 
   // one lane of a horizontal strip
   typedef struct packed {
-    logic [2:0] tsel;
+    logic [3:0] tsel;
     logic [4:0] phase;
     logic [4:0] offset;
   } hlane_t;
@@ -52,7 +54,7 @@ package rpr_pkg;
 
   // vertical strip, from rpr_cmd to rpr_vfilter
   typedef struct packed {
-    logic [2:0]  tsel;
+    logic [3:0]  tsel;
     logic        chroma;
     logic [9:0]  frac0;
     logic [11:0] step;

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by readers who had no
+part in writing it. Each finding below was shown with a concrete failing case and has been
+fixed in the plan. The table names the test or run that covers each one. Findings RR1 to
+RR6 come from a second reading of the plan, and SK1 from working the credit loop through
+cycle by cycle while the unit interfaces were fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A Cr command at the position, size and motion vector of the Cb command before it
+       finds every beat resident, because residency was keyed by row and beat only, and
+       is filtered from Cb samples.
+     - high
+     - Each window row's tag holds the component and the reference picture.
+     - bench run ``review``, case ``ycbcr``
+   * - DR2
+     - Commands from reference pictures P1 and P2 read the same rows, and P2 is filtered
+       from P1's samples. The same happens across a picture change.
+     - high
+     - A 4-bit reference identifier and a flush bit in the command. The identifier is in
+       the tag and in ``req_data``.
+     - bench run ``review``, case ``refs``
+   * - DR3
+     - With ``req_ready`` or ``pred_ready`` registered before use, a one-cycle drop of
+       ready loses a request and a one-cycle rise repeats one, so fills land in the
+       wrong rows.
+     - high
+     - Ready drives its own port register's load select directly, and a registered copy
+       stalls the logic behind a two-entry skid buffer.
+     - bench run ``stalls`` (random one-cycle drops of both ready inputs)
+   * - DR4
+     - A main reset alone with requests outstanding: the cache keeps returning beats,
+       which carry no tag, and they are written into the rows of the first request
+       after the reset.
+     - high
+     - ``rst_n`` also resets this instance's queues in the reference cache, and the block
+       ignores ``fill_valid`` in reset. Stated in the interface specification.
+     - bench run ``reset_main``
+   * - DR5
+     - Block A is active, B waits for rows that A uses, and the younger C hits rows of A
+       and protects them. When A finishes, B can never replace them and C cannot pass
+       B, so the window hangs.
+     - high
+     - A footprint is looked up and reserved only after every older footprint holds all
+       of its slots.
+     - Murphi models of the window protocol (``make model``); bench run ``review``
+   * - DR6
+     - A 64-wide block at a ratio that is not a multiple of 16 (2560 to 1920): the second
+       sub-block's start, recomputed from its own origin, gives phase 11 where H.266
+       gives phase 10 at column 35.
+     - high
+     - One multiply per block. Sub-block steppers start from the block's rounded base
+       plus the offset times the step.
+     - model test; bench run ``review``, case ``subblock``
+   * - DR7
+     - Two horizontally adjacent 64 x 64 coding units need window origins -24 and 48.
+       With one origin the shared beat is fetched again and B waits a full cache round
+       trip.
+     - medium
+     - The window is circular in beats as well as rows, with beat ``b`` in slot
+       ``b mod 4``, tagged.
+     - bench run ``review``, case ``adjacent`` (requested beats against the footprints'
+       union)
+   * - DR8
+     - At vertical ratio 1/8 a strip holds eight row slots until its last output. With
+       slots claimed at read issue, the next strip's ninth row arrives seven cycles late,
+       giving 1.64 samples per cycle.
+     - medium
+     - Slots are claimed at the row file's write port, behind a skid buffer whose
+       credits the reads take.
+     - bench run ``workload``, figure ``strip_samples_per_cycle`` at ratios 1, 1/2, 1/8
+   * - DR9
+     - Regular luma filter, both phases 8, a patch of 1023 and 0: the vertical result is
+       33247 (and -16880 for the mirror), which wraps in a 16-bit sample.
+     - medium
+     - A prediction sample is the H.266 intermediate sample minus 8192, in 16-bit two's
+       complement.
+     - model test; bench run ``review``, case ``overshoot``
+   * - DR10
+     - After a main reset alone the ``clk`` shadow configuration is at its defaults while
+       the APB registers read the programmed values, and an APB counter read during that
+       reset never completes.
+     - medium
+     - The ``clk`` reset state is synchronized into ``pclk``. Counter reads complete at
+       once with ``pslverr`` during it, and the configuration is loaded again before
+       ``cmd_ready`` rises.
+     - bench run ``reset_main``
+   * - DR11
+     - The stage budget of 920 ps left out the scan flop's 67 ps clock-to-output and its
+       setup. The real budget is about 820 ps, and an 8-level carry-save tree in RVT or
+       stock full-adder cells takes 880 to 1,000 ps.
+     - medium
+     - The trees are split over two stages and written as XOR and majority logic, mapped
+       to LVT or SLVT gates.
+     - placed timing at SS, worst filter paths in the run record
+   * - DR12
+     - The 150 ps hold uncertainty on ``pclk`` needs about ten BUFx2 on every short link,
+       including every link of scan chain 15, about 2,200 cells that no budget counted.
+     - medium
+     - HB delay cells are allowed for hold repair, the ``pclk`` domain holds only the APB
+       port, configuration and crossing logic, and hold buffers are counted in the cell
+       budget.
+     - hold buffer count per clock domain in the first routed run's record
+   * - DR13
+     - An 8 um bank channel with the platform's 2 um row halo leaves 159 um2 for 126 to
+       146 um2 of registers and hold buffers, 79 to 92% full, which does not legalize.
+     - medium
+     - 10 um channels with a row halo of at most 0.5 um, and the pairs' backs abut.
+     - placement run, channel density and legality in the run record
+   * - SK1
+     - With eight credits, a read issued in cycle ``t`` returns its credit in cycle
+       ``t + 9`` (bank registers, SRAM, alignment, five filter stages, row file write),
+       so strips run at 8/9 of a row per cycle and miss 2.0 samples per cycle.
+     - medium
+     - The skid buffer and its credits are 12 entries.
+     - bench run ``workload``, figure ``strip_samples_per_cycle``
+   * - RR1
+     - A luma block at (0, 0) needs samples at column -3 and row -3. No stage clamps, and
+       if the cache assumes that the block clamps, it gets a negative address and returns
+       unrelated data. The same happens in a partial last beat.
+     - high
+     - The reference cache replicates the nearest picture sample for every coordinate
+       outside the picture, and the row and beat fields of ``req_data`` are signed.
+       Stated in the interface specification. The model clamps as H.266 does, so the
+       bench's cache, which replicates, shows that both readings agree.
+     - bench run ``edges``
+   * - RR2
+     - A 4 x 4 affine sub-block at ratio 1.1 and phase 8 takes the regular luma
+       coefficients instead of the 6-tap affine ones. The alternative half-sample filter
+       is missing in the same way.
+     - high
+     - The command carries ``affine4x4`` and ``hpel_if``, and both filters and the model
+       hold the affine and half-sample tables, with selection by ratio first.
+     - bench run ``luma``
+   * - RR3
+     - Cb and Cr, and two references with similar vectors, map to the same window rows
+       and evict each other, so overlapping blocks miss again.
+     - medium
+     - The window row is offset by 32 rows times ``(comp + 2*ref_id[0]) mod 4``.
+     - bench run ``review``, case ``ycbcr``
+   * - RR4
+     - Software writes the scaling window offsets for the next picture and the decoder
+       sends its first command one cycle after the write completes, before the shadow
+       registers load. Commands of the old picture still waiting could also take the new
+       values.
+     - medium
+     - A configuration write completes only after ``clk`` has loaded it, ``cmd_ready`` is
+       low from the write until the load, and the load waits until every accepted
+       command has derived its positions.
+     - bench run ``config``
+   * - RR5
+     - The decoder sets the flush bit on the first command of a picture, which goes to
+       only one of the six instances, so the others keep stale rows of a reused
+       identifier.
+     - medium
+     - The interface specification requires the flush bit on the first command of each
+       picture that each instance receives.
+     - specification only (a one-instance bench cannot show it)
+   * - RR6
+     - A main reset after 20 of 64 beats of a block: the weighted-prediction block still
+       expects 44 beats, so every later block is shifted.
+     - medium
+     - The interface specification requires ``rst_n`` to clear this instance's beat count
+       and expected-block queue in the receiver as well.
+     - bench run ``reset_main`` (the bench's receiver drops the interrupted block)

@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -file "*/asap7sc7p5t_*"
+lint_off -rule SPECIFYIGN
