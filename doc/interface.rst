@@ -366,8 +366,9 @@ The configuration (``CTRL``, ``CHROMA``, ``CUR_WIN`` and ``REF_WIN``) is copied 
 ``clk`` as a whole by a four-phase handshake. A write completes (``pready`` high) only
 after ``clk`` has loaded the new configuration. Once the write's request has passed the
 synchronizers into ``clk`` (about one ``pclk`` and four ``clk`` cycles after the access
-phase begins), ``cmd_ready`` stays low until the load. A command accepted before that
-uses the old configuration. ``clk`` loads the configuration only
+phase begins), ``cmd_ready`` is low until the load. A command accepted during the write
+before ``cmd_ready`` has fallen uses the old configuration, and a command accepted after
+``cmd_ready`` has risen again uses the new one. ``clk`` loads the configuration only
 once every accepted command has derived all of its sample positions, so each command
 uses the whole configuration that was in force when it was accepted, and a command that
 is accepted after a write completes uses that write. A write can therefore take as long

@@ -1,0 +1,864 @@
+// Run sequencer
+
+module rpr_tb_sequencer;
+
+  import rpr_tb_pkg::*;
+
+  localparam real RUN_LIMIT_NS = 4000000.0;
+
+  int seed;
+
+  // stimulus profiles
+  function automatic void profile_quiet();
+    pred_profile = '{100, 0, 0, 1};
+    req_profile = '{100, 0, 0, 1};
+    fill_latency_min = 24;
+    fill_latency_max = 40;
+    fill_gap_percent = 0;
+    command_gap_percent = 0;
+    command_gap_max = 0;
+  endfunction
+
+  function automatic void profile_modest();
+    pred_profile = '{85, 3, 2, 12};
+    req_profile = '{85, 3, 2, 12};
+    fill_latency_min = 8;
+    fill_latency_max = 60;
+    fill_gap_percent = 15;
+    command_gap_percent = 20;
+    command_gap_max = 12;
+  endfunction
+
+  function automatic void profile_stalls();
+    pred_profile = '{90, 20, 3, 40};
+    req_profile = '{90, 20, 3, 40};
+    fill_latency_min = 60;
+    fill_latency_max = 400;
+    fill_gap_percent = 0;
+    command_gap_percent = 10;
+    command_gap_max = 30;
+  endfunction
+
+  function automatic int cycles_between(realtime first, realtime last);
+    return int'((last - first) / clk_period);
+  endfunction
+
+  // STATUS polling
+  task automatic wait_status(int field, bit value, int limit, string what);
+    logic [31:0] status;
+    for (int i = 0; i < limit; i++) begin
+      rpr_tb.apb.read(ADDR_STATUS, status);
+      if (status[field] == value) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS bit %0d did not read %0d in %0d reads", what, field, value, limit));
+  endtask
+
+  task automatic wait_loaded(string what);
+    wait_status(STATUS_MAIN_RESET, 0, 40, what);
+    wait_status(STATUS_LOADING, 0, 40, what);
+  endtask
+
+  task automatic wait_idle(string what);
+    rpr_tb.driver.wait_for_beats();
+    wait_status(STATUS_IDLE, 1, 200, what);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge rpr_tb.clk);
+  endtask
+
+  // power-up: both resets from time 0, then the reset configuration is loaded
+  task automatic start();
+    reset_register_model();
+    software_config.delete();
+    fork
+      rpr_tb.clocks.release_main(16);
+      rpr_tb.clocks.release_apb(6);
+    join
+    progress();
+    wait_loaded("power-up");
+  endtask
+
+  // write back what software configured, CTRL last
+  task automatic restore_config();
+    foreach (software_config[address]) begin
+      if (address != ADDR_CTRL) begin
+        rpr_tb.apb.write(12'(address), software_config[address]);
+      end
+    end
+    if (software_config.exists(ADDR_CTRL)) begin
+      rpr_tb.apb.write(ADDR_CTRL, software_config[ADDR_CTRL]);
+    end
+  endtask
+
+  task automatic check_reset_values(string what);
+    rpr_tb.apb.read_expect(ADDR_CTRL, 32'h0, what);
+    rpr_tb.apb.read_expect(ADDR_CHROMA, 32'h3, what);
+    rpr_tb.apb.read_expect(ADDR_CUR_WIN, 32'h0, what);
+    rpr_tb.apb.read_expect(ADDR_REF_WIN, 32'h0, what);
+    rpr_tb.apb.read_expect(ADDR_REF_WIN + 12'h004, 32'h0, what);
+  endtask
+
+  task automatic check_counters_zero(string what);
+    for (int i = 0; i < 4; i++) begin
+      rpr_tb.apb.read_expect(ADDR_CNT_CONFLICT + 12'(4 * i), 32'h0, what);
+    end
+  endtask
+
+  // compare the stall counters with the cycles counted at the ports
+  task automatic check_stall_counters(string what);
+    logic [31:0] conflicts;
+    logic [31:0] fill_waits;
+    logic [31:0] req_stalls;
+    logic [31:0] pred_stalls;
+    rpr_tb.apb.read(ADDR_CNT_CONFLICT, conflicts);
+    rpr_tb.apb.read(ADDR_CNT_FILL_WAIT, fill_waits);
+    rpr_tb.apb.read(ADDR_CNT_REQ_STALL, req_stalls);
+    rpr_tb.apb.read(ADDR_CNT_PRED_STALL, pred_stalls);
+    info($sformatf("counters: CNT_CONFLICT %0d, CNT_FILL_WAIT %0d, CNT_REQ_STALL %0d, CNT_PRED_STALL %0d",
+                   conflicts, fill_waits, req_stalls, pred_stalls));
+    info($sformatf("stall cycles seen at the ports: %0d request, %0d prediction", req_stall_cycles,
+                   pred_stall_cycles));
+    if (req_stalls != 32'(req_stall_cycles)) begin
+      fail($sformatf("%s: CNT_REQ_STALL reads %0d, the ports show %0d stall cycles", what, req_stalls,
+                     req_stall_cycles));
+    end
+    if (pred_stalls != 32'(pred_stall_cycles)) begin
+      fail($sformatf("%s: CNT_PRED_STALL reads %0d, the ports show %0d stall cycles", what, pred_stalls,
+                     pred_stall_cycles));
+    end
+  endtask
+
+  task automatic finish_run();
+    rpr_tb.driver.wait_for_beats();
+    rpr_tb.scoreboard.final_check();
+    if (rpr_tb.rst_n && rpr_tb.presetn) begin
+      check_stall_counters("end of run");
+    end
+    end_run();
+  endtask
+
+  // wait for a command in mid-output with fills outstanding
+  task automatic wait_mid_traffic(int min_sent, bit need_pending, output bit found);
+    found = 0;
+    for (int i = 0; i < 400000; i++) begin
+      @(posedge rpr_tb.clk);
+      if (sent.size() >= min_sent && sent_done < sent.size() && beat_in_command > 0
+          && rpr_tb.cache.outstanding() > 0 && (!need_pending || rpr_tb.cmd_valid) && !rpr_tb.apb.busy) begin
+        found = 1;
+        return;
+      end
+    end
+    fail("the mid-traffic state for the reset was never reached");
+  endtask
+
+  // strip rate of one resident block
+  function automatic void strip_rate(sent_t entry, ref longint samples, ref longint cycles);
+    int height;
+    int sub_height;
+    int per_strip;
+    int strips;
+    int first;
+    height = 1 << field_log2_h(entry.data);
+    sub_height = (height < 32) ? height : 32;
+    per_strip = sub_height / 2;
+    strips = entry.beats / per_strip;
+    if (entry.first_time < 0 || per_strip < 2) begin
+      return;
+    end
+    for (int s = 0; s < strips; s++) begin
+      first = entry.first_time + s * per_strip;
+      samples += 4 * (per_strip - 1);
+      cycles += cycles_between(beat_times[first], beat_times[first + per_strip - 1]);
+    end
+  endfunction
+
+  // workload: resident 16 x 16 block, strip rates, sustained mix
+  task automatic test_workload();
+    int block_cycles;
+    int ratios [3];
+    longint samples [3];
+    longint cycles [3];
+    real rate;
+    real lowest;
+    int first_sent;
+    realtime started;
+
+    profile_quiet();
+    info("block16: fill the window, then time the resident block");
+    first_sent = sent.size();
+    rpr_tb.driver.run_case("block16", 1);
+    block_cycles = -1;
+    for (int i = first_sent; i < sent.size(); i++) begin
+      if (sent[i].timed && sent[i].tag == "block16" && sent[i].first_time >= 0) begin
+        block_cycles = cycles_between(sent[i].accepted_at, beat_times[sent[i].first_time + sent[i].beats - 1]);
+      end
+    end
+    if (block_cycles < 0) begin
+      fail("block16: no timed block to measure");
+    end else begin
+      info($sformatf("block16: %0d cycles from command to last beat", block_cycles));
+      $display("FIGURE block16_cycles %0d", block_cycles);
+    end
+
+    info("scales: each block twice, strips of the second timed");
+    ratios = '{16384, 8192, 2048};
+    samples = '{0, 0, 0};
+    cycles = '{0, 0, 0};
+    first_sent = sent.size();
+    rpr_tb.driver.run_case("scales", 1);
+    for (int i = first_sent; i < sent.size(); i++) begin
+      if (!sent[i].timed) begin
+        continue;
+      end
+      for (int r = 0; r < 3; r++) begin
+        if (field_ratio_y(sent[i].data) == ratios[r]) begin
+          strip_rate(sent[i], samples[r], cycles[r]);
+        end
+      end
+    end
+    lowest = 1.0e9;
+    for (int r = 0; r < 3; r++) begin
+      if (cycles[r] == 0) begin
+        fail($sformatf("scales: no strip measured at vertical ratio %0d", ratios[r]));
+        continue;
+      end
+      rate = real'(samples[r]) / real'(cycles[r]);
+      info($sformatf("strips at vertical scale %0d/16384: %0d samples in %0d cycles, %0.3f samples per cycle",
+                     ratios[r], samples[r], cycles[r], rate));
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    if (lowest < 1.0e9) begin
+      $display("FIGURE strip_samples_per_cycle %0.3f", lowest);
+    end
+
+    info("workload: sustained mix at the normal fill latency");
+    first_sent = sent.size();
+    started = $realtime;
+    rpr_tb.driver.run_case("workload", 0);
+    if (sent.size() > first_sent && sent[sent.size() - 1].first_time >= 0) begin
+      int total_beats;
+      int total_cycles;
+      total_beats = 0;
+      for (int i = first_sent; i < sent.size(); i++) begin
+        total_beats += sent[i].beats;
+      end
+      total_cycles = cycles_between(sent[first_sent].accepted_at, beat_times[beat_times.size() - 1]);
+      info($sformatf("workload: %0d commands, %0d samples in %0d cycles, %0.3f samples per cycle",
+                     sent.size() - first_sent, 4 * total_beats, total_cycles,
+                     real'(4 * total_beats) / real'(total_cycles)));
+    end
+  endtask
+
+  task automatic test_cases(string names [$]);
+    profile_modest();
+    foreach (names[i]) begin
+      info($sformatf("case %s with random backpressure", names[i]));
+      rpr_tb.driver.run_case(names[i], 0);
+    end
+  endtask
+
+  // review cases, with the fills of the adjacent units held to their footprints
+  task automatic test_review();
+    test_cases('{"overshoot", "subblock", "ycbcr", "refs"});
+    footprint_union.delete();
+    union_requested = 0;
+    track_union = 1;
+    info("adjacent: requested beats against the union of the footprints");
+    rpr_tb.driver.run_case("adjacent", 0);
+    track_union = 0;
+    info($sformatf("adjacent: %0d beats requested, union of footprints %0d beats", union_requested,
+                   footprint_union.size()));
+    if (union_requested == 0) begin
+      fail("adjacent: no beat was requested");
+    end
+    if (union_requested > footprint_union.size()) begin
+      fail($sformatf("adjacent: %0d beats requested, more than the %0d beats of the footprints", union_requested,
+                     footprint_union.size()));
+    end
+  endtask
+
+  // random backpressure with one-cycle drops, long latencies and fill bursts
+  task automatic test_stalls();
+    string names [$];
+    bit stop;
+    logic [31:0] conflicts;
+    profile_stalls();
+    if (seed % 2 == 1) begin
+      names = '{"subblock", "ycbcr", "overshoot"};
+    end else begin
+      names = '{"edges", "refs"};
+    end
+    stop = 0;
+    fork
+      begin
+        foreach (names[i]) begin
+          info($sformatf("case %s under stalls", names[i]));
+          rpr_tb.driver.run_case(names[i], 0);
+        end
+        stop = 1;
+      end
+
+      // alternate long latencies, which end in bursts, with short random ones
+      begin
+        int phase;
+        phase = 0;
+        while (!stop) begin
+          wait_cycles(1500);
+          phase++;
+          if (phase % 2 == 1) begin
+            fill_latency_min = 0;
+            fill_latency_max = 6;
+            fill_gap_percent = 30;
+          end else begin
+            fill_latency_min = 60;
+            fill_latency_max = 400;
+            fill_gap_percent = 0;
+          end
+        end
+      end
+    join
+    rpr_tb.apb.read(ADDR_CNT_CONFLICT, conflicts);
+    if (conflicts == 0) begin
+      fail("stalls: no bank conflict between a fill and a filter read was exercised");
+    end
+  endtask
+
+  // main reset alone in mid-traffic
+  task automatic test_reset_main();
+    int first_record;
+    int end_record;
+    bit found;
+    logic [31:0] status;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+
+    profile_modest();
+    fill_latency_min = 40;
+    fill_latency_max = 120;
+    rpr_tb.driver.load_case("luma", first_record, end_record);
+
+    info("part 1: long main reset, APB accesses during it, counters after it");
+    fork
+      rpr_tb.driver.run_records(first_record, end_record, 0);
+      begin
+        wait_mid_traffic(12, 0, found);
+        driver_hold = 1;
+        while (rpr_tb.cmd_valid) begin
+          @(posedge rpr_tb.clk);
+        end
+        wait_mid_traffic(0, 0, found);
+        info($sformatf("main reset: command %0d has %0d of %0d beats, %0d fill beats outstanding", sent_done,
+                       beat_in_command, sent[sent_done].beats, rpr_tb.cache.outstanding()));
+        #(clk_period * 0.37);
+        rpr_tb.clocks.assert_main();
+        fork
+          rpr_tb.clocks.release_main(150);
+          begin
+            wait_status(STATUS_MAIN_RESET, 1, 10, "main reset");
+            rpr_tb.apb.transfer(0, ADDR_CNT_FILL_WAIT, 32'h0, 4'h0, 0, value, error, aborted);
+            if (aborted || !error) begin
+              fail("counter read during the main reset completed without pslverr");
+            end
+
+            // A registered pready may add one wait state; the snapshot handshake would add several.
+            if (rpr_tb.apb.last_wait > 1) begin
+              fail($sformatf("counter read during the main reset waited %0d pclk cycles", rpr_tb.apb.last_wait));
+            end
+            rpr_tb.apb.read(ADDR_STATUS, status);
+            if (!status[STATUS_MAIN_RESET]) begin
+              fail("STATUS.MAIN_RESET reads 0 while rst_n is asserted");
+            end
+            rpr_tb.apb.read_expect(ADDR_CTRL, 32'h1, "CTRL during the main reset");
+            if (rpr_tb.rst_n) begin
+              fail("the main reset ended before its APB checks did");
+            end
+          end
+        join
+        wait_loaded("after the main reset");
+        rpr_tb.apb.read(ADDR_STATUS, status);
+        if (!status[STATUS_IDLE]) begin
+          fail("STATUS.IDLE reads 0 after the main reset");
+        end
+        check_counters_zero("counters after the main reset");
+        info($sformatf("main reset done: %0d beats dropped, %0d ignored", beats_dropped, beats_ignored));
+        driver_hold = 0;
+      end
+    join
+    info("part 1 done");
+
+    info("part 2: main reset of 8 cycles with a command waiting at the port");
+    profile_modest();
+    command_gap_percent = 0;
+    fill_latency_min = 40;
+    fill_latency_max = 120;
+    fork
+      rpr_tb.driver.run_records(first_record, end_record, 0);
+      begin
+        int base;
+        base = sent.size();
+        wait_mid_traffic(base + 12, 1, found);
+        info($sformatf("main reset: command %0d has %0d of %0d beats, %0d fill beats outstanding", sent_done,
+                       beat_in_command, sent[sent_done].beats, rpr_tb.cache.outstanding()));
+        #(clk_period * 0.61);
+        rpr_tb.clocks.pulse_main(8);
+        @(posedge rpr_tb.clk);
+        if (!rpr_tb.cmd_valid) begin
+          fail("cmd_valid is low in the first cycle after the main reset");
+        end
+        info("main reset released with cmd_valid high");
+      end
+    join
+    info("part 2 done");
+  endtask
+
+  // APB reset alone in mid-traffic
+  task automatic test_reset_apb();
+    int first_record;
+    int end_record;
+    int accepted;
+    bit found;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+
+    profile_modest();
+    fill_latency_min = 30;
+    fill_latency_max = 90;
+    command_gap_percent = 0;
+    rpr_tb.driver.load_case("chroma", first_record, end_record);
+    fork
+      rpr_tb.driver.run_records(first_record, end_record, 0);
+      begin
+        wait_mid_traffic(6, 1, found);
+        info($sformatf("APB reset with %0d commands accepted, %0d finished", sent.size(), sent_done));
+        @(posedge rpr_tb.pclk);
+        #(pclk_period * 0.43);
+        rpr_tb.clocks.pulse_apb(4);
+
+        // access in the first pclk cycle after the reset
+        rpr_tb.apb.transfer(0, ADDR_CTRL, 32'h0, 4'h0, 1, value, error, aborted);
+        if (aborted || error || value != 32'h0) begin
+          fail($sformatf("first access after the APB reset: CTRL %08h, pslverr %0d, aborted %0d", value, error,
+                         aborted));
+        end
+        check_reset_values("after the APB reset");
+
+        // accepted commands finish, and no command is taken
+        accepted = sent.size();
+        rpr_tb.driver.wait_for_beats();
+        info($sformatf("APB reset: %0d accepted commands finished", accepted));
+        wait_cycles(300);
+        if (sent.size() != accepted) begin
+          fail("a command was accepted after the APB reset before CTRL was written");
+        end
+        info("configuration written again");
+        restore_config();
+      end
+    join
+  endtask
+
+  // one configuration write cut by a reset k cycles after its setup phase
+  task automatic sweep_step(int kind, int k, logic [11:0] address, logic [31:0] value,
+                            case_command_t old_block, case_command_t new_block);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    string what;
+    string kind_name;
+    kind_name = (kind == 0) ? "main" : (kind == 1) ? "APB" : "both";
+    what = $sformatf("%s reset %0d cycles into a write", kind_name, k);
+    fork
+      rpr_tb.apb.transfer(1, address, value, 4'hF, 0, unused, error, aborted);
+      begin
+        while (!rpr_tb.apb.busy) begin
+          #(clk_period * 0.25);
+        end
+        if (rpr_tb.apb.last_start + (k + 0.3) * clk_period > $realtime) begin
+          #(rpr_tb.apb.last_start + (k + 0.3) * clk_period - $realtime);
+        end
+        if (kind == 0) begin
+          rpr_tb.clocks.pulse_main(8);
+        end else if (kind == 1) begin
+          rpr_tb.clocks.pulse_apb(4);
+        end else begin
+          rpr_tb.clocks.assert_main();
+          rpr_tb.clocks.assert_apb();
+          fork
+            rpr_tb.clocks.release_main(8);
+            rpr_tb.clocks.release_apb(4);
+          join
+        end
+      end
+    join
+    if (kind == 0) begin
+
+      // The write must take effect in both domains once the main reset has ended.
+      if (aborted || error) begin
+        fail($sformatf("%s: the write completed with pslverr %0d, aborted %0d", what, error, aborted));
+      end
+      wait_loaded(what);
+      rpr_tb.apb.read_expect(address, value, what);
+      rpr_tb.apb.read_expect(ADDR_CTRL, 32'h1, what);
+      rpr_tb.driver.send(new_block, new_block.data, 0);
+      rpr_tb.driver.wait_for_beats();
+      rpr_tb.apb.write(address, software_config[address]);
+    end else begin
+      rpr_tb.apb.transfer(0, ADDR_CTRL, 32'h0, 4'h0, 0, unused, error, aborted);
+      if (aborted || error || unused != 32'h0) begin
+        fail($sformatf("%s: CTRL reads %08h, pslverr %0d", what, unused, error));
+      end
+      rpr_tb.apb.read_expect(address, 32'h0, what);
+      restore_config();
+      rpr_tb.driver.send(old_block, old_block.data, 0);
+      rpr_tb.driver.wait_for_beats();
+    end
+  endtask
+
+  // both resets together, then each reset across a configuration write
+  task automatic test_reset_both();
+    int first_record;
+    int end_record;
+    int delay;
+    int write_cycles;
+    int first_command;
+    int second_command;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+
+    profile_modest();
+    rpr_tb.driver.load_case("luma", first_record, end_record);
+    delay = 300 + $urandom % 3000;
+    info($sformatf("both resets after %0d cycles of random traffic", delay));
+    fork
+      rpr_tb.driver.run_records(first_record, end_record, 0);
+      begin
+        wait_cycles(delay);
+        #(clk_period * (0.1 + 0.8 * ($urandom % 100) / 100.0));
+        info($sformatf("both resets: %0d commands accepted, %0d finished, %0d fill beats outstanding", sent.size(),
+                       sent_done, rpr_tb.cache.outstanding()));
+        driver_abort = 1;
+        rpr_tb.clocks.assert_main();
+        rpr_tb.clocks.assert_apb();
+        fork
+          rpr_tb.clocks.release_main(8);
+          begin
+            rpr_tb.clocks.release_apb(4);
+            rpr_tb.apb.transfer(0, ADDR_CTRL, 32'h0, 4'h0, 1, read_data, error, aborted);
+            if (aborted || error || read_data != 32'h0) begin
+              fail($sformatf("first access after both resets: CTRL %08h, pslverr %0d", read_data, error));
+            end
+          end
+        join
+      end
+    join
+    driver_abort = 0;
+    wait_loaded("after both resets");
+    check_reset_values("after both resets");
+    check_counters_zero("after both resets");
+    info("both resets: a block after the recovery");
+    rpr_tb.driver.run_case("block16", 0);
+
+    // find the write between the first two commands of the config case
+    info("sweep: each reset in every cycle of a configuration write");
+    profile_quiet();
+    software_config.delete();
+    rpr_tb.driver.load_case("config", first_record, end_record);
+    first_command = -1;
+    second_command = -1;
+    address = 12'h0;
+    value = 32'h0;
+    for (int r = first_record; r < end_record; r++) begin
+      if (records[r].kind == RECORD_CMD) begin
+        if (first_command < 0) begin
+          first_command = records[r].command;
+        end else begin
+          second_command = records[r].command;
+          break;
+        end
+      end else if (first_command < 0) begin
+        rpr_tb.driver.apply_record(records[r]);
+      end else if (records[r].kind == RECORD_REG) begin
+        address = 12'(records[r].first);
+        value = records[r].second;
+      end
+    end
+    if (second_command < 0 || address == 12'h0) begin
+      fail("config case: no write between two commands");
+      return;
+    end
+    if (case_commands[first_command].data != case_commands[second_command].data) begin
+      fail("config case: the commands around the write differ");
+    end
+    rpr_tb.driver.send(case_commands[first_command], case_commands[first_command].data, 0);
+    rpr_tb.driver.wait_for_beats();
+
+    // measure the write while idle
+    rpr_tb.apb.write(address, value);
+    write_cycles = cycles_between(rpr_tb.apb.last_start, rpr_tb.apb.last_done);
+    info($sformatf("a configuration write takes %0d cycles while idle", write_cycles));
+    rpr_tb.apb.write(address, software_config[address]);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k <= write_cycles + 10; k++) begin
+        sweep_step(kind, k, address, value, case_commands[first_command], case_commands[second_command]);
+      end
+      info($sformatf("sweep %0d of 3 done, %0d errors so far", kind + 1, errors));
+    end
+  endtask
+
+  // register map, counters and configuration writes
+  task automatic test_config();
+    logic [11:0] unmapped [$];
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [31:0] baseline [int];
+    bit error;
+    bit aborted;
+    int first_record;
+    int end_record;
+    int commands [$];
+    int write_address;
+    logic [31:0] write_value;
+    int count;
+    bit differ;
+    realtime access_seen;
+    case_command_t old_block;
+    case_command_t new_block;
+    logic [127:0] flushed;
+
+    profile_modest();
+    info("register reset values");
+    check_reset_values("reset value");
+    check_counters_zero("reset value");
+    for (int i = 0; i < 16; i++) begin
+      rpr_tb.apb.read_expect(ADDR_REF_WIN + 12'(4 * i), 32'h0, "reset value");
+    end
+    rpr_tb.apb.read(ADDR_STATUS, value);
+    if (value != 32'h1) begin
+      fail($sformatf("STATUS reads %08h when idle after power-up, expected IDLE alone", value));
+    end
+
+    info("unmapped addresses, read-only registers and counters");
+    unmapped = '{12'h020, 12'h024, 12'h03C, 12'h080, 12'h0FC, 12'h100, 12'h7FC, 12'hFFC, 12'h002, 12'h041};
+    foreach (unmapped[i]) begin
+      rpr_tb.apb.access_expect_error(0, unmapped[i], 32'h0);
+      rpr_tb.apb.access_expect_error(1, unmapped[i], 32'hFFFFFFFF);
+    end
+    rpr_tb.apb.access_expect_error(1, ADDR_STATUS, 32'hFFFFFFFF);
+    for (int i = 0; i < 4; i++) begin
+      rpr_tb.apb.access_expect_error(1, ADDR_CNT_CONFLICT + 12'(4 * i), 32'h12345678);
+    end
+    check_counters_zero("after writes to the counters");
+    rpr_tb.apb.read_expect(ADDR_CHROMA, 32'h3, "after unmapped writes");
+
+    info("byte strobes and register widths");
+    rpr_tb.apb.write(ADDR_CUR_WIN, 32'h12345678);
+    rpr_tb.apb.read_expect(ADDR_CUR_WIN, 32'h12345678, "CUR_WIN");
+    rpr_tb.apb.transfer(1, ADDR_CUR_WIN, 32'hAABBCCDD, 4'h5, 0, read_data, error, aborted);
+    rpr_tb.apb.read_expect(ADDR_CUR_WIN, 32'h12BB56DD, "CUR_WIN, pstrb 0101");
+    rpr_tb.apb.transfer(1, ADDR_CUR_WIN, 32'h11223344, 4'hA, 0, read_data, error, aborted);
+    rpr_tb.apb.read_expect(ADDR_CUR_WIN, 32'h11BB33DD, "CUR_WIN, pstrb 1010");
+    rpr_tb.apb.transfer(1, ADDR_CUR_WIN, 32'h00000000, 4'h0, 0, read_data, error, aborted);
+    rpr_tb.apb.read_expect(ADDR_CUR_WIN, 32'h11BB33DD, "CUR_WIN, pstrb 0000");
+    rpr_tb.apb.write(ADDR_CUR_WIN, 32'h0);
+    rpr_tb.apb.write(ADDR_CTRL, 32'hFFFFFFFE);
+    rpr_tb.apb.read_expect(ADDR_CTRL, 32'h0, "CTRL upper bits");
+    rpr_tb.apb.write(ADDR_CHROMA, 32'hFFFFFFFC);
+    rpr_tb.apb.read_expect(ADDR_CHROMA, 32'h0, "CHROMA upper bits");
+    rpr_tb.apb.write(ADDR_CHROMA, 32'h1);
+    rpr_tb.apb.read_expect(ADDR_CHROMA, 32'h1, "CHROMA");
+    rpr_tb.apb.write(ADDR_CHROMA, 32'h3);
+    for (int i = 0; i < 16; i++) begin
+      rpr_tb.apb.write(ADDR_REF_WIN + 12'(4 * i), 32'h9E3779B9 * (i + 1));
+    end
+    for (int i = 0; i < 16; i++) begin
+      rpr_tb.apb.read_expect(ADDR_REF_WIN + 12'(4 * i), 32'h9E3779B9 * (i + 1), "REF_WIN");
+    end
+    for (int i = 0; i < 16; i++) begin
+      rpr_tb.apb.write(ADDR_REF_WIN + 12'(4 * i), 32'h0);
+    end
+
+    info("config case: commands around configuration writes");
+    rpr_tb.driver.load_case("config", first_record, end_record);
+    write_address = -1;
+    for (int r = first_record; r < end_record; r++) begin
+      if (records[r].kind == RECORD_CMD) begin
+        commands.push_back(records[r].command);
+      end else if (records[r].kind == RECORD_REG && commands.size() == 1 && write_address < 0) begin
+        write_address = records[r].first;
+        write_value = records[r].second;
+      end
+    end
+    if (commands.size() < 2 || write_address < 0) begin
+      fail("config case: no write between two commands");
+      return;
+    end
+    old_block = case_commands[commands[0]];
+    new_block = case_commands[commands[1]];
+    differ = 0;
+    for (int b = 0; b < old_block.beats; b++) begin
+      if (expected_beats[old_block.first_expected + b] != expected_beats[new_block.first_expected + b]) begin
+        differ = 1;
+      end
+    end
+    if (old_block.data != new_block.data || !differ) begin
+      fail("config case: the write between two equal commands does not change the output");
+    end
+    rpr_tb.driver.run_records(first_record, end_record, 0);
+
+    // return to the configuration of the first command
+    foreach (software_config[address]) begin
+      baseline[address] = register_reset_value(12'(address));
+    end
+    for (int r = first_record; r < end_record; r++) begin
+      if (records[r].kind == RECORD_REG && !records[r].after_command) begin
+        baseline[records[r].first] = records[r].second;
+      end
+    end
+
+    for (int scenario = 0; scenario < 2; scenario++) begin
+      info(scenario == 0 ? "write issued while the first command is in flight"
+                         : "write in flight with the second command waiting at the port");
+      foreach (baseline[address]) begin
+        rpr_tb.apb.write(12'(address), baseline[address]);
+        software_config[address] = baseline[address];
+      end
+      count = sent.size();
+      fork
+        rpr_tb.driver.send(old_block, old_block.data, 0);
+        begin
+          while (sent.size() == count) begin
+            @(posedge rpr_tb.clk);
+          end
+          if (scenario == 0) begin
+            rpr_tb.apb.write(12'(write_address), write_value);
+            if (sent_done > count) begin
+              info("note: the first command finished before the write completed");
+            end
+            rpr_tb.driver.send(new_block, new_block.data, 0);
+          end else begin
+            fork
+              rpr_tb.apb.write(12'(write_address), write_value);
+              begin
+                while (!rpr_tb.apb.write_pending) begin
+                  @(posedge rpr_tb.clk);
+                end
+                access_seen = rpr_tb.apb.access_seen_at;
+                rpr_tb.driver.send(new_block, new_block.data, 0);
+                if (sent[sent.size() - 1].accepted_at < access_seen) begin
+                  fail("the second command was accepted before the write's access phase");
+                end
+                info($sformatf("write setup at %0.1f ns, access at %0.1f ns, second command accepted at %0.1f ns",
+                               rpr_tb.apb.last_start, access_seen, sent[sent.size() - 1].accepted_at));
+              end
+            join
+          end
+        end
+      join
+      software_config[write_address] = write_value;
+      rpr_tb.driver.wait_for_beats();
+      info($sformatf("write completed at %0.1f ns", rpr_tb.apb.last_done));
+    end
+
+    info("STATUS.IDLE and stall counters under backpressure");
+    pred_hold_low = 1;
+    req_hold_low = 1;
+    flushed = new_block.data;
+    flushed[106] = 1'b1;
+    fork
+      rpr_tb.driver.send(new_block, flushed, 0);
+      begin
+        wait_cycles(20);
+        wait_status(STATUS_IDLE, 0, 10, "busy block");
+        wait_cycles(200);
+        req_hold_low = 0;
+        wait_cycles(400);
+        rpr_tb.apb.read(ADDR_CNT_REQ_STALL, value);
+        if (value == 0) begin
+          fail("CNT_REQ_STALL did not move while req_ready was held low");
+        end
+        rpr_tb.apb.read(ADDR_CNT_PRED_STALL, value);
+        if (value == 0) begin
+          fail("CNT_PRED_STALL did not move while pred_ready was held low");
+        end
+        pred_hold_low = 0;
+      end
+    join
+    wait_idle("after the stalled block");
+    check_stall_counters("after the stalled block");
+    rpr_tb.apb.read(ADDR_CNT_FILL_WAIT, value);
+    if (value == 0) begin
+      fail("CNT_FILL_WAIT did not move for a block that missed the window");
+    end
+    rpr_tb.apb.read(ADDR_CNT_PRED_STALL, read_data);
+    rpr_tb.apb.access_expect_error(1, ADDR_CNT_PRED_STALL, 32'h0);
+    rpr_tb.apb.read_expect(ADDR_CNT_PRED_STALL, read_data, "CNT_PRED_STALL after a write");
+
+    info("cmd_ready low while ENABLE is 0");
+    rpr_tb.apb.write(ADDR_CTRL, 32'h0);
+    count = sent.size();
+    fork
+      rpr_tb.driver.send(new_block, new_block.data, 0);
+      begin
+        wait_cycles(300);
+        if (sent.size() != count) begin
+          fail("a command was accepted while ENABLE was 0");
+        end
+        rpr_tb.apb.read(ADDR_STATUS, value);
+        if (!value[STATUS_IDLE]) begin
+          fail("STATUS.IDLE reads 0 with only a command waiting at the port");
+        end
+        rpr_tb.apb.write(ADDR_CTRL, 32'h1);
+      end
+    join
+    rpr_tb.driver.wait_for_beats();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+      for (int i = 0; i < test_name.len(); i++) begin
+        seed = (seed * 31 + test_name[i]) % 1000003;
+      end
+    end
+    void'($urandom(seed));
+    info($sformatf("test %s, seed %0d", test_name, seed));
+
+    fork
+      begin
+        #(RUN_LIMIT_NS);
+        fail($sformatf("watchdog: run exceeded %0.0f ns", RUN_LIMIT_NS));
+        end_run();
+      end
+    join_none
+
+    start();
+    case (test_name)
+      "workload": test_workload();
+      "luma": test_cases('{"luma"});
+      "chroma": test_cases('{"chroma"});
+      "edges": test_cases('{"edges"});
+      "review": test_review();
+      "stalls": test_stalls();
+      "reset_main": test_reset_main();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "config": test_config();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
