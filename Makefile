@@ -3,20 +3,30 @@
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-OPENROAD ?= openroad -exit -no_init -no_splash
+OPENROAD ?= openroad -exit -no_init -no_splash -threads 2
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+PLACED_DB ?= build/flow/3_place.odb
 
-.PHONY: all lint bench mutants coverage test ci signoff region vt clean
+.PHONY: all lint bench mutants coverage early region vt test ci signoff clean
 
 all: lint bench
 
+include model/cases.mk
+include tb/bench.mk
+include flow/flow.mk
+include scripts/checks.mk
+include formal/model.mk
+
 # lint the RTL
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module rpr $(RTL_FILES) tb/sim/fakeram_256x64.sv $(KIT_MODELS) 2>&1 | grep -v "asap7sc7p5t_" | tee build/lint.log
-	yosys -q -p "read_slang $(RTL_FILES); hierarchy -top rpr" 2>&1 | tail -5
+	mkdir -p build
+	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM --top-module rpr \
+	  $(RTL_FILES) tb/sim/fakeram_256x64.sv $(KIT_MODELS) 2>&1 | grep -v "asap7sc7p5t_" > build/lint.log || true
+	@if grep -q "%Error" build/lint.log; then cat build/lint.log; exit 1; fi
+	@grep "%Warning" build/lint.log || echo "lint: no warnings"
 
 # bench under the sign-off command
 bench:
@@ -28,12 +38,36 @@ mutants:
 coverage:
 	signoff run signoff/rpr.toml --only coverage
 
-# own checks on the placed database
-region:
-	DB=$(or $(DB),build/flow/3_place.odb) $(OPENROAD) scripts/check_region.tcl
+# constraints and taps on the placed database
+early: $(PLACED_DB)
+	signoff run signoff/rpr.toml --early $(PLACED_DB)
 
-vt:
-	DB=$(or $(DB),build/flow/3_place.odb) $(OPENROAD) scripts/check_vt_share.tcl
+# own checks on the placed database
+region: $(PLACED_DB)
+	DB=$(PLACED_DB) $(OPENROAD) scripts/check_region.tcl
+
+vt: $(PLACED_DB)
+	DB=$(PLACED_DB) $(OPENROAD) scripts/check_vt_share.tcl
+
+# continuous integration, each step reported and counted
+CI_STEPS := model-test lint bench mutants place early floorplan-check region vt
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: running $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "ci: failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test: ci
+
+# full rebuild to sign-off
+signoff: place
+	signoff run signoff/rpr.toml
 
 clean:
 	rm -rf build/*
