@@ -53,17 +53,20 @@ estimate_parasitics -placement
 repair_design
 
 # Put repair buffers that landed in the row file fence into its group, so
-# that legalization leaves them there.
+# that legalization leaves them there. Buffers that repair put on the row
+# file's own nets join it too, wherever they landed, because every cell of
+# u_rowfile must lie in the fence.
 set region [$block findRegion rowfile_fence]
 set fence [lindex [$region getBoundaries] 0]
 set group [lindex [$region getGroups] 0]
 set joined 0
 foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+  if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
     continue
   }
   lassign [$inst getLocation] x y
-  if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+  set inside [expr {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]}]
+  if {$inside || [string match "u_rowfile/*" [$inst getName]]} {
     $group addInst $inst
     incr joined
   }

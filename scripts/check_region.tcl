@@ -41,14 +41,21 @@ if {[llength $file_cells] == 0 || [llength $neighbour_cells] == 0} {
   exit 1
 }
 
-# find the region that holds the row file
-set region "NULL"
-set group [[lindex $file_cells 0] getGroup]
-if {$group ne "NULL"} {
-  set region [$group getRegion]
+# find the region that holds most of the row file
+set votes [dict create]
+foreach inst $file_cells {
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+    dict incr votes [[$group getRegion] getName]
+  }
 }
-if {$region eq "NULL"} {
-  set region [[lindex $file_cells 0] getRegion]
+set region "NULL"
+set best 0
+dict for {name count} $votes {
+  if {$count > $best} {
+    set best $count
+    set region [$block findRegion $name]
+  }
 }
 if {$region eq "NULL"} {
   puts "region: FAIL no region holds $file_module"
