@@ -36,21 +36,32 @@ scan: $(FLOW_OUT)/3_scan.odb
 place: $(FLOW_OUT)/3_place.odb
 place-image: $(FLOW_OUT)/3_place.png
 
-$(FLOW_OUT)/1_synth.odb: $(FLOW_RTL) design.json flow/config.mk constraints/rpr_func.sdc
+# Each stage depends on a stamp of its inputs' content, not on their dates,
+# so a new checkout over a kept build folder reruns only what changed.
+STAMPS = $(FLOW_OUT)/stamps
+FORCE:
+
+$(STAMPS)/synth.sha: FORCE
+	@scripts/stamp.sh $@ $(FLOW_RTL) design.json flow/config.mk flow/flow.mk constraints/rpr_func.sdc
+
+$(STAMPS)/%.sha: FORCE
+	@scripts/stamp.sh $@ flow/$*.tcl flow/config.mk $(FLOW_COMMON)
+
+$(FLOW_OUT)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS_MAKE) synth
 	touch $@
 
-$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.odb flow/floorplan.tcl flow/config.mk $(FLOW_COMMON)
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.odb $(STAMPS)/floorplan.sha
 	mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
 	$(FLOW_RUN) -log $(FLOW_OUT)/logs/2_floorplan.log flow/floorplan.tcl
 
-$(FLOW_OUT)/2_pdn.odb: $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/2_pdn.odb: $(FLOW_OUT)/2_floorplan.odb $(STAMPS)/pdn.sha
 	$(FLOW_RUN) -log $(FLOW_OUT)/logs/2_pdn.log flow/pdn.tcl
 
-$(FLOW_OUT)/3_scan.odb: $(FLOW_OUT)/2_pdn.odb flow/scan.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/3_scan.odb: $(FLOW_OUT)/2_pdn.odb $(STAMPS)/scan.sha
 	$(FLOW_RUN) -log $(FLOW_OUT)/logs/3_scan.log flow/scan.tcl
 
-$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_scan.odb flow/place.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_scan.odb $(STAMPS)/place.sha
 	$(FLOW_RUN) -log $(FLOW_OUT)/logs/3_place.log flow/place.tcl
 
 $(FLOW_OUT)/3_place.png: $(FLOW_OUT)/3_place.odb flow/layout_image.py
