@@ -81,7 +81,8 @@
       "+test=reset_main",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=config"
+      "+test=config",
+      "+test=flat"
     ]
   },
   "spec": "doc/interface.rst",

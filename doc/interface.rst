@@ -354,8 +354,8 @@ the table does not list, or a write to a read-only register, completes with
      - [15:0] left and [31:16] top scaling window offset of reference picture ``i``,
        signed, in chroma samples
 
-``STATUS`` is sampled in ``pclk`` from the ``clk`` domain, so it is at most a few ``pclk``
-cycles old. The counters count in ``clk``, wrap at 2^32 and clear on the main reset. A
+``STATUS`` is sampled in ``pclk`` from the ``clk`` domain, so it is at most four ``pclk``
+and four ``clk`` cycles old. The counters count in ``clk``, wrap at 2^32 and clear on the main reset. A
 read of a counter takes a snapshot of all four in ``clk`` and returns the addressed one,
 so the access takes several ``pclk`` cycles.
 
@@ -365,7 +365,7 @@ Configuration writes
 The configuration (``CTRL``, ``CHROMA``, ``CUR_WIN`` and ``REF_WIN``) is copied into
 ``clk`` as a whole by a four-phase handshake. A write completes (``pready`` high) only
 after ``clk`` has loaded the new configuration. Once the write's request has passed the
-synchronizers into ``clk`` (about one ``pclk`` and four ``clk`` cycles after the access
+synchronizers into ``clk`` (at most one ``pclk`` and five ``clk`` cycles after the access
 phase begins), ``cmd_ready`` is low until the load. A command accepted during the write
 before ``cmd_ready`` has fallen uses the old configuration, and a command accepted after
 ``cmd_ready`` has risen again uses the new one. ``clk`` loads the configuration only

@@ -21,8 +21,8 @@ module rpr_tb_apb (
   localparam int ACCESS_TIMEOUT = 20000;
 
   bit busy = 0;
-  bit write_pending = 0;
-  realtime access_seen_at = 0.0;
+  bit access_phase = 0;
+  realtime access_began_at = 0.0;
   realtime last_start = 0.0;
   realtime last_done = 0.0;
   int last_wait = 0;
@@ -70,14 +70,12 @@ module rpr_tb_apb (
       aborted = 1;
     end else begin
       apb_penable <= #(drive_delay) 1'b1;
+      access_phase = 1;
+      access_began_at = $realtime;
 
       // access phase
       forever begin
         @(posedge pclk);
-        if (waited == 0) begin
-          access_seen_at = $realtime;
-          write_pending = write;
-        end
         if (!presetn) begin
           aborted = 1;
           break;
@@ -98,13 +96,16 @@ module rpr_tb_apb (
       read_data = apb_prdata;
       error = apb_pslverr;
       progress();
+      if (!write && !error && address == ADDR_STATUS) begin
+        check_status_read(read_data);
+      end
     end
     apb_psel <= #(drive_delay) 1'b0;
     apb_penable <= #(drive_delay) 1'b0;
     apb_paddr <= #(drive_delay) 12'($urandom);
     apb_pwdata <= #(drive_delay) $urandom;
     apb_pstrb <= #(drive_delay) 4'($urandom);
-    write_pending = 0;
+    access_phase = 0;
     last_wait = waited;
     last_done = $realtime;
     transfers++;

@@ -16,6 +16,7 @@ module rpr_tb_cache (
     int row;
     int beat;
     int comp;
+    int ref_id;
     int picture;
     realtime due;
   } fill_t;
@@ -23,6 +24,7 @@ module rpr_tb_cache (
   logic [11:0] load_buffer [PICTURE_SAMPLES];
   logic [9:0] samples [PICTURE_SLOTS][PICTURE_SAMPLES];
   bit loaded [PICTURE_SLOTS];
+  logic [9:0] flat_samples [PICTURE_SLOTS][3];
   fill_t queue [$];
   int low_left = 0;
   int pictures_loaded = 0;
@@ -69,6 +71,11 @@ module rpr_tb_cache (
     picture_of_ref[ref_id] = number;
   endtask
 
+  task automatic map_flat(int ref_id, logic [9:0] luma, logic [9:0] cb, logic [9:0] cr);
+    flat_samples[ref_id] = '{luma, cb, cr};
+    picture_of_ref[ref_id] = FLAT_PICTURE;
+  endtask
+
   // sample of a reference picture with the coordinates clamped into it
   function automatic logic [9:0] sample(int picture, int comp, int x, int y);
     int width;
@@ -87,7 +94,11 @@ module rpr_tb_cache (
     int picture;
     picture = fill.picture;
     for (int k = 0; k < 24; k++) begin
-      data[10 * k +: 10] = (picture < 0) ? 10'($urandom) : sample(picture, fill.comp, 24 * fill.beat + k, fill.row);
+      if (picture == FLAT_PICTURE) begin
+        data[10 * k +: 10] = flat_samples[fill.ref_id][fill.comp];
+      end else begin
+        data[10 * k +: 10] = (picture < 0) ? 10'($urandom) : sample(picture, fill.comp, 24 * fill.beat + k, fill.row);
+      end
     end
     return data;
   endfunction
@@ -182,6 +193,16 @@ module rpr_tb_cache (
       end
     end
 
+    // Only a beat between two missing beats of a run may repeat one that is still outstanding.
+    if (is_outstanding(ref_id, comp, row, beat)) begin
+      fail($sformatf("request %016h: first beat %0d of row %0d (comp %0d, ref %0d) is still outstanding", data,
+                     beat, row, comp, ref_id));
+    end
+    if (count > 1 && is_outstanding(ref_id, comp, row, beat + count - 1)) begin
+      fail($sformatf("request %016h: last beat %0d of row %0d (comp %0d, ref %0d) is still outstanding", data,
+                     beat + count - 1, row, comp, ref_id));
+    end
+
     // queue the beats behind every earlier one, after a random latency
     latency = fill_latency_min + (fill_latency_max > fill_latency_min
                                   ? int'($urandom % (fill_latency_max - fill_latency_min + 1)) : 0);
@@ -193,11 +214,21 @@ module rpr_tb_cache (
       fill.row = row;
       fill.beat = beat + i;
       fill.comp = comp;
+      fill.ref_id = ref_id;
       fill.picture = picture_of_ref[ref_id];
       fill.due = due;
       queue.push_back(fill);
     end
   endtask
+
+  function automatic bit is_outstanding(int ref_id, int comp, int row, int beat);
+    foreach (queue[i]) begin
+      if (queue[i].ref_id == ref_id && queue[i].comp == comp && queue[i].row == row && queue[i].beat == beat) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   function automatic int outstanding();
     return queue.size();

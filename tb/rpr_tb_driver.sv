@@ -213,6 +213,7 @@ module rpr_tb_driver (
 
   // run the records of a case in order; in pairs mode every command is sent again once resident
   task automatic run_records(int first_record, int end_record, bit pairs);
+    int requests_before;
     bit first_command;
     logic [127:0] data;
     case_command_t entry;
@@ -234,8 +235,10 @@ module rpr_tb_driver (
       if (pairs) begin
         wait_for_beats();
         data[106] = 1'b0;
+        requests_before = requests;
         send(entry, data, 1);
         wait_for_beats();
+        resident_requests += requests - requests_before;
       end
     end
     wait_for_beats();

@@ -86,6 +86,15 @@ module rpr_tb_monitor (
       end
     end
 
+    // track command state for STATUS reads
+    if (!rst_n) begin
+      last_main_reset_at = $realtime;
+    end else if (sent_done < sent.size()) begin
+      last_unfinished_at = $realtime;
+    end else begin
+      last_finished_at = $realtime;
+    end
+
     // count stall cycles as the counters define them
     if (!rst_n) begin
       req_stall_cycles = 0;

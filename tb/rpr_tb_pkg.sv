@@ -10,6 +10,9 @@ package rpr_tb_pkg;
   localparam int PICTURE_SAMPLES = 36000;
   localparam int PICTURE_SLOTS = 16;
 
+  // picture number of a reference whose every sample has one value per component
+  localparam int FLAT_PICTURE = PICTURE_SLOTS;
+
   // register map
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -156,6 +159,7 @@ package rpr_tb_pkg;
   // cache model figures
   int requests = 0;
   int requested_beats = 0;
+  int resident_requests = 0;
   int fill_beats = 0;
   int picture_of_ref [PICTURE_SLOTS];
   bit track_union = 0;
@@ -168,6 +172,32 @@ package rpr_tb_pkg;
   logic [31:0] software_config [int];
   realtime enable_off_from = 0.0;
   bit enable_write_in_flight = 0;
+
+  // last clk edges with and without an unfinished command, and the last one in a main reset
+  realtime last_unfinished_at = -1.0;
+  realtime last_finished_at = -1.0;
+  realtime last_main_reset_at = -1.0;
+  int status_idle_reads [2] = '{0, 0};
+
+  // STATUS may lag the clk domain by the pclk synchronizer and the read itself
+  localparam int STATUS_AGE_PCLK = 4;
+  localparam int STATUS_AGE_CLK = 4;
+
+  // hold a STATUS read to the command state seen at the ports just before it
+  function automatic void check_status_read(logic [31:0] value);
+    realtime oldest;
+    oldest = $realtime - STATUS_AGE_PCLK * pclk_period - STATUS_AGE_CLK * clk_period;
+    if (value[STATUS_MAIN_RESET] || last_main_reset_at >= oldest || !judging) begin
+      return;
+    end
+    status_idle_reads[value[STATUS_IDLE]]++;
+    if (value[STATUS_IDLE] && last_finished_at < oldest) begin
+      fail($sformatf("STATUS.IDLE reads 1, but a command has been unfinished since %0.1f ns", last_finished_at));
+    end
+    if (!value[STATUS_IDLE] && last_unfinished_at < oldest) begin
+      fail($sformatf("STATUS.IDLE reads 0, but every command has been finished since %0.1f ns", last_unfinished_at));
+    end
+  endfunction
 
   // stall cycles counted at the ports since the last main reset
   longint unsigned req_stall_cycles = 0;

@@ -6,6 +6,14 @@ module rpr_tb_sequencer;
 
   localparam real RUN_LIMIT_NS = 4000000.0;
 
+  // A configuration write must pull cmd_ready low within one pclk and this many clk cycles of its access phase.
+  localparam int REQUEST_CROSSING_CYCLES = 5;
+  localparam int LATE_PRESENT_CYCLES = 20;
+  localparam int STATUS_WATCH_COMMANDS = 20;
+  localparam int FLAT_RANDOM_COMMANDS = 80;
+  localparam int FLAT_AFFINE_COMMANDS = 32;
+  localparam int FLAT_SMALL_COMMANDS = 60;
+
   int seed;
 
   // stimulus profiles
@@ -189,7 +197,12 @@ module rpr_tb_sequencer;
     profile_quiet();
     info("block16: fill the window, then time the resident block");
     first_sent = sent.size();
+    resident_requests = 0;
     rpr_tb.driver.run_case("block16", 1);
+    info($sformatf("block16: %0d requests from the resident copies", resident_requests));
+    if (resident_requests != 0) begin
+      fail("block16: a copy whose rows are all in the window made requests");
+    end
     block_cycles = -1;
     for (int i = first_sent; i < sent.size(); i++) begin
       if (sent[i].timed && sent[i].tag == "block16" && sent[i].first_time >= 0) begin
@@ -208,7 +221,12 @@ module rpr_tb_sequencer;
     samples = '{0, 0, 0};
     cycles = '{0, 0, 0};
     first_sent = sent.size();
+    resident_requests = 0;
     rpr_tb.driver.run_case("scales", 1);
+    info($sformatf("scales: %0d requests from the resident copies", resident_requests));
+    if (resident_requests != 0) begin
+      fail("scales: a copy whose rows are all in the window made requests");
+    end
     for (int i = first_sent; i < sent.size(); i++) begin
       if (!sent[i].timed) begin
         continue;
@@ -615,6 +633,104 @@ module rpr_tb_sequencer;
     end
   endtask
 
+  // write back the configuration of the config case's first command
+  task automatic restore_baseline(logic [31:0] baseline [int]);
+    foreach (baseline[address]) begin
+      rpr_tb.apb.write(12'(address), baseline[address]);
+      software_config[address] = baseline[address];
+    end
+  endtask
+
+  // footprint of a command that uses a configuration the register model does not hold yet
+  function automatic void add_footprint_under(logic [11:0] address, logic [31:0] value, logic [127:0] data);
+    logic [31:0] held;
+    held = register_model[address];
+    register_model[address] = value;
+    add_footprint(data, track_union);
+    register_model[address] = held;
+  endfunction
+
+  // one configuration write with the second command presented some cycles into its access phase
+  task automatic write_with_command_waiting(int delay, case_command_t old_block, case_command_t new_block,
+                                            logic [11:0] address, logic [31:0] value, output bit took_old);
+    int count;
+    int last;
+    realtime began;
+    realtime accepted;
+    realtime fell;
+    realtime rose;
+    bit early;
+    bit after_accept;
+
+    count = sent.size();
+    accepted = -1.0;
+    fell = -1.0;
+    rose = -1.0;
+    early = 0;
+    rpr_tb.driver.send(old_block, old_block.data, 0);
+    fork
+      rpr_tb.apb.write(address, value);
+
+      // present the second command and judge it at the edge that accepts it
+      begin
+        while (!rpr_tb.apb.access_phase) begin
+          @(posedge rpr_tb.clk);
+        end
+        began = rpr_tb.apb.access_began_at;
+        repeat (delay) @(posedge rpr_tb.clk);
+        rpr_tb.driver.send(new_block, new_block.data, 0);
+        last = sent.size() - 1;
+        accepted = sent[last].accepted_at;
+        early = (fell < 0.0);
+
+        // Correct the expected beats now, because they can arrive before the write completes.
+        if (early) begin
+          sent[last].first_expected = old_block.first_expected;
+          sent[last].tag = old_block.tag;
+        end else begin
+          add_footprint_under(address, value, new_block.data);
+        end
+      end
+
+      // sample cmd_ready at every clk edge of the access phase
+      begin
+        while (!rpr_tb.apb.access_phase) begin
+          @(posedge rpr_tb.clk);
+        end
+        while (rpr_tb.apb.busy || sent.size() < count + 2) begin
+          @(posedge rpr_tb.clk);
+
+          // The block may drop cmd_ready for one cycle after it accepts a command, so that edge is not the write's.
+          after_accept = accepted >= 0.0 && $realtime - accepted > 0.5 * clk_period
+                      && $realtime - accepted < 1.5 * clk_period;
+          if (!rpr_tb.cmd_ready && !after_accept && fell < 0.0) begin
+            fell = $realtime;
+          end else if (rpr_tb.cmd_ready && fell >= 0.0 && rose < 0.0) begin
+            rose = $realtime;
+          end
+        end
+      end
+    join
+    software_config[address] = value;
+    took_old = early;
+    info($sformatf("presented %0d cycles into the access phase: cmd_ready fell %0.1f ns and rose %0.1f ns after it",
+                   delay, fell - began, rose - began));
+    info($sformatf("second command accepted %0.1f ns into the access phase, with the %s configuration",
+                   accepted - began, early ? "old" : "new"));
+
+    if (fell < 0.0) begin
+      fail($sformatf("cmd_ready never fell during the write of %03h with a command waiting", address));
+    end else if (fell > began + pclk_period + REQUEST_CROSSING_CYCLES * clk_period) begin
+      fail($sformatf("cmd_ready fell %0.1f ns after the access phase began, later than 1 pclk and %0d clk cycles",
+                     fell - began, REQUEST_CROSSING_CYCLES));
+    end
+    if (early && accepted > began + pclk_period + REQUEST_CROSSING_CYCLES * clk_period) begin
+      fail($sformatf("the second command was accepted %0.1f ns into the write, when cmd_ready must be low",
+                     accepted - began));
+    end
+    rpr_tb.driver.wait_for_beats();
+  endtask
+
   // register map, counters and configuration writes
   task automatic test_config();
     logic [11:0] unmapped [$];
@@ -630,10 +746,13 @@ module rpr_tb_sequencer;
     logic [31:0] write_value;
     int count;
     bit differ;
-    realtime access_seen;
+    int took_old_count;
+    int took_new_count;
+    bit took_old;
     case_command_t old_block;
     case_command_t new_block;
     logic [127:0] flushed;
+    bit watching;
 
     profile_modest();
     info("register reset values");
@@ -725,55 +844,75 @@ module rpr_tb_sequencer;
       end
     end
 
-    for (int scenario = 0; scenario < 2; scenario++) begin
-      info(scenario == 0 ? "write issued while the first command is in flight"
-                         : "write in flight with the second command waiting at the port");
-      foreach (baseline[address]) begin
-        rpr_tb.apb.write(12'(address), baseline[address]);
-        software_config[address] = baseline[address];
-      end
-      count = sent.size();
-      fork
-        rpr_tb.driver.send(old_block, old_block.data, 0);
-        begin
-          while (sent.size() == count) begin
-            @(posedge rpr_tb.clk);
-          end
-          if (scenario == 0) begin
-            rpr_tb.apb.write(12'(write_address), write_value);
-            if (sent_done > count) begin
-              info("note: the first command finished before the write completed");
-            end
-            rpr_tb.driver.send(new_block, new_block.data, 0);
-          end else begin
-            fork
-              rpr_tb.apb.write(12'(write_address), write_value);
-              begin
-                while (!rpr_tb.apb.write_pending) begin
-                  @(posedge rpr_tb.clk);
-                end
-                access_seen = rpr_tb.apb.access_seen_at;
-                rpr_tb.driver.send(new_block, new_block.data, 0);
-                if (sent[sent.size() - 1].accepted_at < access_seen) begin
-                  fail("the second command was accepted before the write's access phase");
-                end
-                info($sformatf("write setup at %0.1f ns, access at %0.1f ns, second command accepted at %0.1f ns",
-                               rpr_tb.apb.last_start, access_seen, sent[sent.size() - 1].accepted_at));
-              end
-            join
-          end
-        end
-      join
-      software_config[write_address] = write_value;
-      rpr_tb.driver.wait_for_beats();
-      info($sformatf("write completed at %0.1f ns", rpr_tb.apb.last_done));
+    info("write issued while the first command is in flight");
+    restore_baseline(baseline);
+    count = sent.size();
+    rpr_tb.driver.send(old_block, old_block.data, 0);
+    rpr_tb.apb.write(12'(write_address), write_value);
+    if (sent_done > count) begin
+      info("note: the first command finished before the write completed");
     end
+    software_config[write_address] = write_value;
+    rpr_tb.driver.send(new_block, new_block.data, 0);
+    rpr_tb.driver.wait_for_beats();
+    info($sformatf("write completed at %0.1f ns", rpr_tb.apb.last_done));
+
+    info($sformatf("write in flight with the second command presented 0 to %0d cycles into the access phase",
+                   LATE_PRESENT_CYCLES));
+    command_gap_percent = 0;
+    took_old_count = 0;
+    took_new_count = 0;
+    for (int delay = 0; delay <= LATE_PRESENT_CYCLES; delay++) begin
+      restore_baseline(baseline);
+      write_with_command_waiting(delay, old_block, new_block, 12'(write_address), write_value, took_old);
+      if (took_old) begin
+        took_old_count++;
+      end else begin
+        took_new_count++;
+      end
+    end
+    info($sformatf("second command took the old configuration %0d times and the new one %0d times",
+                   took_old_count, took_new_count));
+    if (took_old_count == 0 || took_new_count == 0) begin
+      fail("the presentation delays did not give both outcomes of a command accepted during a write");
+    end
+    profile_modest();
+    info("STATUS read back to back, with a command accepted in every clk cycle of a read");
+    flushed = new_block.data;
+    flushed[106] = 1'b1;
+    status_idle_reads = '{0, 0};
+    command_gap_percent = 0;
+    watching = 1;
+    fork
+      begin
+        for (int k = 0; k < STATUS_WATCH_COMMANDS; k++) begin
+          rpr_tb.driver.wait_for_beats();
+          wait_cycles(30);
+
+          // start k cycles into a read
+          wait (!rpr_tb.apb.busy);
+          wait (rpr_tb.apb.busy);
+          wait_cycles(k + 1);
+
+          // Flush every other command, so that it also waits for fills.
+          rpr_tb.driver.send(new_block, (k % 2 == 1) ? flushed : new_block.data, 0);
+        end
+        rpr_tb.driver.wait_for_beats();
+        watching = 0;
+      end
+      while (watching) begin
+        rpr_tb.apb.read(ADDR_STATUS, value);
+      end
+    join
+    info($sformatf("STATUS.IDLE read 1 %0d times and 0 %0d times", status_idle_reads[1], status_idle_reads[0]));
+    if (status_idle_reads[0] == 0 || status_idle_reads[1] == 0) begin
+      fail("STATUS.IDLE did not read both values through the traffic");
+    end
+    profile_modest();
 
     info("STATUS.IDLE and stall counters under backpressure");
     pred_hold_low = 1;
     req_hold_low = 1;
-    flushed = new_block.data;
-    flushed[106] = 1'b1;
     fork
       rpr_tb.driver.send(new_block, flushed, 0);
       begin
@@ -823,6 +962,153 @@ module rpr_tb_sequencer;
     rpr_tb.driver.wait_for_beats();
   endtask
 
+  // A flat picture must come back as 16 times its sample, whatever the phase, table or size.
+  function automatic case_command_t flat_entry(logic [127:0] data, int index);
+    case_command_t entry;
+    logic [15:0] sample;
+    sample = 16'(16 * int'(rpr_tb.cache.flat_samples[field_ref(data)][field_comp(data)]) - 8192);
+    entry.data = data;
+    entry.source = "flat";
+    entry.tag = "flat";
+    entry.index = index;
+    entry.first_expected = expected_beats.size();
+    entry.beats = command_beats(data);
+    for (int b = 0; b < entry.beats; b++) begin
+      expected_beats.push_back({sample, sample, sample, sample});
+    end
+    return entry;
+  endfunction
+
+  function automatic int random_ratio();
+    int specials [8];
+    specials = '{2048, 16384, 20480, 20481, 28672, 28673, 32768, 16384};
+    case ($urandom % 3)
+      0: return specials[$urandom % 8];
+      1: return 16384;
+      default: return 2048 + $urandom % 30721;
+    endcase
+  endfunction
+
+  function automatic logic [127:0] flat_command(int comp, int log2_w, int log2_h, int ratio_x, int ratio_y,
+                                                int mv_x, int mv_y, bit affine, bit hpel);
+    logic [127:0] data;
+    data = '0;
+    data[12:0] = 13'($urandom % 256);
+    data[25:13] = 13'($urandom % 160);
+    data[28:26] = 3'(log2_w);
+    data[31:29] = 3'(log2_h);
+    data[49:32] = 18'(mv_x);
+    data[67:50] = 18'(mv_y);
+    data[83:68] = 16'(ratio_x);
+    data[99:84] = 16'(ratio_y);
+    data[101:100] = 2'(comp);
+    data[105:102] = 4'($urandom % 4);
+    data[106] = ($urandom % 10) == 0;
+    data[107] = affine;
+    data[108] = hpel;
+    return data;
+  endfunction
+
+  function automatic int random_mv();
+    return int'($urandom % 8192) - 4096;
+  endfunction
+
+  // random commands of every size, ratio, phase and table on flat pictures
+  task automatic test_flat();
+    logic [127:0] commands [$];
+    logic [9:0] values [4][3];
+    int comp;
+    int low;
+    int high;
+    int ratio;
+    int log2_w;
+    int log2_h;
+    bit affine;
+    case_command_t entry;
+
+    profile_modest();
+    values = '{'{10'd1023, 10'd341, 10'd682}, '{10'd1, 10'd1022, 10'd512}, '{10'd777, 10'd100, 10'd999},
+               '{10'd513, 10'd1021, 10'd255}};
+    for (int r = 0; r < 4; r++) begin
+      rpr_tb.cache.map_flat(r, values[r][0], values[r][1], values[r][2]);
+    end
+
+    info("flat: random scaling windows and chroma flags");
+    software_config[ADDR_CHROMA] = $urandom % 4;
+    software_config[ADDR_CUR_WIN] = {16'($urandom % 33 - 16), 16'($urandom % 33 - 16)};
+    for (int r = 0; r < 4; r++) begin
+      software_config[ADDR_REF_WIN + 4 * r] = {16'($urandom % 65 - 32), 16'($urandom % 65 - 32)};
+    end
+    software_config[ADDR_CTRL] = 32'h1;
+    restore_config();
+
+    // sizes and tables at the limits
+    commands.push_back(flat_command(0, 7, 7, 16384, 16384, random_mv(), random_mv(), 0, 0));
+    commands.push_back(flat_command(0, 2, 7, 16384, 32768, random_mv(), random_mv(), 0, 0));
+    commands.push_back(flat_command(0, 4, 7, 24000, 2048, random_mv(), random_mv(), 0, 0));
+    commands.push_back(flat_command(0, 7, 2, 32768, 20481, random_mv(), random_mv(), 0, 0));
+    commands.push_back(flat_command(1, 1, 1, 16384, 16384, random_mv(), random_mv(), 0, 0));
+    commands.push_back(flat_command(2, 1, 6, 30000, 9000, random_mv(), random_mv(), 0, 0));
+    commands.push_back(flat_command(1, 6, 1, 2048, 28673, random_mv(), random_mv(), 0, 0));
+    commands.push_back(flat_command(2, 6, 6, 21000, 16384, random_mv(), random_mv(), 0, 0));
+    for (int k = 0; k < FLAT_AFFINE_COMMANDS; k++) begin
+      ratio = (k % 4 == 0) ? 16384 : 20481 + $urandom % 12288;
+      commands.push_back(flat_command(0, 2, 2, ratio, 20481 + $urandom % 12288, random_mv(), random_mv(), 1, 0));
+    end
+    commands.push_back(flat_command(0, 3, 3, 16384, 16384, 16 * ($urandom % 64) + 8, 16 * ($urandom % 64) + 8, 0, 1));
+    commands.push_back(flat_command(0, 4, 2, 16384, 20000, 16 * ($urandom % 64) + 8, random_mv(), 0, 1));
+
+    // random commands, mostly up to 32 x 32
+    for (int i = 0; i < FLAT_RANDOM_COMMANDS; i++) begin
+      comp = $urandom % 3;
+      low = (comp == 0) ? 2 : 1;
+      high = (i % 10 == 9) ? low + 5 : low + 3;
+      log2_w = low + $urandom % (high - low + 1);
+      log2_h = low + $urandom % (high - low + 1);
+      affine = comp == 0 && log2_w == 2 && log2_h == 2 && ($urandom % 2) == 0;
+      commands.push_back(flat_command(comp, log2_w, log2_h, random_ratio(), random_ratio(), random_mv(), random_mv(),
+                                      affine, comp == 0 && ($urandom % 4) == 0));
+    end
+
+    info($sformatf("flat: %0d commands", commands.size()));
+    foreach (commands[i]) begin
+      entry = flat_entry(commands[i], i);
+      rpr_tb.driver.send(entry, entry.data, 0);
+      if (i % 20 == 19) begin
+        info($sformatf("flat: %0d commands accepted, %0d beats received", i + 1, beats_received));
+      end
+    end
+    rpr_tb.driver.wait_for_beats();
+
+    info("flat: small blocks back to back behind a held pred_ready, then under stalls");
+    commands.delete();
+    for (int i = 0; i < FLAT_SMALL_COMMANDS; i++) begin
+      comp = $urandom % 3;
+      low = (comp == 0) ? 2 : 1;
+      commands.push_back(flat_command(comp, low + $urandom % 2, low + $urandom % 2, random_ratio(), random_ratio(),
+                                      random_mv(), random_mv(), 0, 0));
+    end
+    command_gap_percent = 0;
+    pred_hold_low = 1;
+    fork
+      foreach (commands[i]) begin
+        entry = flat_entry(commands[i], i);
+        rpr_tb.driver.send(entry, entry.data, 0);
+      end
+      begin
+        wait_cycles(400);
+        pred_hold_low = 0;
+      end
+    join
+    rpr_tb.driver.wait_for_beats();
+    profile_stalls();
+    foreach (commands[i]) begin
+      entry = flat_entry(commands[i], i);
+      rpr_tb.driver.send(entry, entry.data, 0);
+    end
+    rpr_tb.driver.wait_for_beats();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -856,6 +1142,7 @@ module rpr_tb_sequencer;
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "config": test_config();
+      "flat": test_flat();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
