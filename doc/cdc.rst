@@ -83,9 +83,10 @@ The held-data paths need a bound in the constraints even though the clocks are
 asynchronous. ``clk`` loads ``cfg_data`` no earlier than the fourth ``clk`` edge after
 ``cfg_req`` rises, and the data changes at the earliest three ``clk`` cycles after the
 last possible load. ``pclk`` samples ``snap_data`` no earlier than two ``pclk`` cycles
-after it is loaded. A maximum data-path delay of 2 ns from the ``pclk`` registers to
-the shadow registers, and of 5 ns from ``snap_data`` to ``apb_prdata``, keeps both
-inside these windows.
+after it is loaded. Any data-path delay below 2 ns from the ``pclk`` registers to the
+shadow registers, and below 5 ns from ``snap_data`` to ``apb_prdata``, keeps both inside
+these windows. The functional constraints bound every path between the clocks more
+tightly, at 1000 ps with ``set_max_delay -ignore_clock_latency``.
 
 Configuration load
 ------------------

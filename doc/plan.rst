@@ -5,11 +5,16 @@ Flutemouth-RPR is one flat ASAP7 block, level ``rpr``, top module ``rpr``. It
 interpolates reference samples for H.266 blocks whose reference picture differs in size
 from the current picture and returns 14-bit intermediate prediction samples. It runs at
 1.0 GHz on ``clk`` at the SS corner (0.63 V, 100 C), with its APB4 registers on a 200 MHz
-``pclk``. Everything seen at the ports is specified in the interface specification; this
-document describes how the block is built.
+``pclk``. The interface specification gives everything that you can see at the ports
+and registers. This document describes how the block is built, how large it is, where
+it sits in its outline, how it is clocked and how it is verified.
 
 Units and data flow
 -------------------
+
+Commands enter at the south edge, reference samples are filled into the window from the
+south, and predictions leave at the north edge. The loop-filter bus of a neighbouring
+block crosses from west to east and touches nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +23,7 @@ Units and data flow
      - Module
      - Job
    * - Command and position
-     - ``rpr_cmd``
+     - ``rpr_cmd``, ``rpr_cmd_position`` (x2)
      - command port register, block position multiply, sub-block split, footprints,
        horizontal and vertical strip descriptors
    * - Window manager and buffer
@@ -26,14 +31,16 @@ Units and data flow
      - residency tags, reservation, requests, fills, bank arbitration, row-segment reads,
        bank alignment
    * - Horizontal filter
-     - ``rpr_hfilter``, ``rpr_coef``
+     - ``rpr_hfilter``, ``rpr_coef``, ``rpr_mac8``
      - per-lane tap gather, coefficient lookup, multiply-accumulate, ``shift1``
    * - Row register file
      - ``rpr_rowfile``
-     - write skid buffer, 16 rows of ``LANES`` intermediate samples, eight 16:1 read ports
-   * - Vertical filter
-     - ``rpr_vfilter``, ``rpr_coef``
-     - per-row phase, eight taps per lane, ``shift2``, offset, beat packing, ``pred_`` port
+     - write skid buffer of 12 rows, 16 rows of ``LANES`` intermediate samples, eight 16:1
+       read ports
+   * - Vertical filter and output stage
+     - ``rpr_vfilter``, ``rpr_coef``, ``rpr_mac8``
+     - per-row phase, eight taps per lane, ``shift2``, offset, beat packing, output queue,
+       ``pred_`` port register
    * - APB registers
      - ``rpr_apb_regs`` (``pclk``), ``rpr_cfg_shadow`` (``clk``)
      - APB port, configuration, four-phase configuration load, counter snapshot
@@ -45,7 +52,7 @@ Units and data flow
      - ICG with test enable, two-flop synchronizer, reset synchronizer
 
 ``LANES`` is the top-level parameter that sizes the filters, the row register file and
-the strip width. It takes 1, 2 or 4, and the default is 2.
+the strip width. It takes 1, 2 or 4, and the default is 2 (see Sizes for the choice).
 
 Unit interfaces
 ---------------
@@ -71,9 +78,9 @@ spans at most 70 rows and four beats.
 
 A horizontal strip names the same rows. ``wcol`` is the window word column of the first
 sample that the strip reads (``floor(x / 6) mod 16``, where ``x`` is the first tap of lane
-0), and the read segment is the four words from ``wcol``. For each lane, ``offset`` is the position
-of its first tap in the 24-sample segment, ``phase`` its phase and ``tsel`` its table.
-``last`` marks the last strip of a sub-block.
+0), and the read segment is the four words from ``wcol``. For each lane, ``offset`` is the
+position of its first tap in the 24-sample segment, ``phase`` its phase and ``tsel`` its
+table. ``last`` marks the last strip of a sub-block.
 
 A vertical strip holds the fraction ``frac0`` (``P(0) mod 1024`` of the sub-block's first
 row), the ``step`` ``(ratio + 8) >> 4``, the number of output rows minus one, the table and
@@ -108,16 +115,33 @@ rows ``yrel(j)`` to ``yrel(j) + taps - 1`` of its strip can be read. It reads th
 eight read ports (``rd_slot``, ``rd_data``) and releases every row that no later output row
 of the strip needs.
 
+Vertical filter to prediction port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Results are packed into 64-bit beats of four samples (two rows at ``LANES`` = 2) and
+pushed into an output queue of ``(7*LANES + 7) / 4`` beats, five at ``LANES`` = 2. The
+queue covers the eight-cycle loop from issue to credit plus the rows that wait in the
+packer for the rest of their beat. The queue feeds the ``pred_`` port register directly.
+``pred_ready`` drives only that register's load (the enable of its clock gate) and the
+queue's read side. The issue logic sees each pop one cycle later, as a credit of four
+samples, and issues a row only while it holds ``LANES`` samples of credit (20 after
+reset). A one-cycle drop or rise of ``pred_ready`` therefore neither loses nor repeats a
+beat.
+
 Window manager
 --------------
+
+The window manager has its own document (``doc/window.rst``) with the lookup pipeline,
+the reservation rules, the model checks and the unit test. This section gives the
+outline.
 
 Window layout
 ~~~~~~~~~~~~~
 
 Eight ``fakeram_256x64`` banks hold a circular window of 128 rows by 96 samples. A row is
-16 words of six samples, in bits 59:0 of a word (sample ``i`` in bits ``10i+9:10i``); bits
-63:60 are written as zero. Reference sample ``x`` of reference row ``y`` lies in word
-column ``c = floor(x / 6) mod 16`` of window row ``r``, in bank ``c mod 8`` at address
+16 words of six samples, in bits 59:0 of a word (sample ``i`` in bits ``10i+9:10i``), and
+bits 63:60 are written as zero. Reference sample ``x`` of reference row ``y`` lies in
+word column ``c = floor(x / 6) mod 16`` of window row ``r``, in bank ``c mod 8`` at address
 ``{r, c[3]}``. A four-word segment from any word column touches four different banks.
 Beat ``b`` of a row occupies word columns ``4*(b mod 4)`` to ``4*(b mod 4) + 3``, which is
 banks 0 to 3 or 4 to 7.
@@ -130,7 +154,7 @@ that it follows.
 Residency
 ~~~~~~~~~
 
-Each window row has a tag in flip-flops: a valid bit, the reference picture and
+Each window row has a 34-bit tag in flip-flops: a valid bit, the reference picture and
 component, the upper bits of the reference row (``y[15:7]``), the first beat ``b0`` of the
 four consecutive beats that its slots may hold, a present bit for each slot, and the
 sequence number of the newest footprint that reads the row.
@@ -138,20 +162,19 @@ sequence number of the newest footprint that reads the row.
 Footprints are looked up one at a time, in command order, one row per cycle. A row hits
 when its tag names the same picture, component and row and the footprint's beats lie in
 ``b0`` to ``b0 + 3``. A row that misses is replaced, or its beat range moved, only when no
-reserved footprint reads it, that is when its sequence number is not that of a
-footprint that has been looked up and has not finished its reads. Otherwise the lookup
+reserved footprint that is older than the one under lookup reads it. Otherwise the lookup
 waits. The footprint then writes its own sequence number into the tag and requests the
-slots that are not present, as one run of beats, and marks them present. Requests go to a
-queue that the request port drains. A flush waits until no footprint is reserved and then
-clears every tag's valid bit.
+slots that are not present, as one run of beats, and marks them present. Requests go to
+a 32-entry queue that the request port drains. A flush waits until no footprint is
+reserved and then clears every tag's valid bit.
 
-Fills return in request order. The window keeps a queue of the outstanding requests'
-rows and beats, writes each fill beat into its row and slot, and counts the beats
-written. Each footprint records the count of beats requested so far when its lookup
-ends. Its reads start only once that many beats have been written, so every beat that it
-reads has been filled. The first strip of the footprint under lookup may read row ``i``
-as soon as row ``i`` has been looked up and every beat requested so far has been written,
-so that the reads follow the lookup row by row.
+Fills return in request order. The request queue keeps each request until its last beat
+is written, and each fill beat is written into its row and slot. Each footprint records
+the count of beats requested so far when its lookup ends, and its reads start only once
+that many beats have been written, so every beat that it reads has been filled. The
+first strip of the footprint under lookup may read row ``i`` as soon as row ``i`` has
+been looked up and every beat requested so far has been written, so that the reads
+follow the lookup row by row.
 
 A footprint finishes when the last read of its last strip has been issued. Its rows
 then become replaceable. Because every footprint holds its rows before a younger one is
@@ -167,42 +190,665 @@ the next cycle, and the replay is counted.
 Pipeline
 --------
 
+The table lists the stages on ``clk`` in data-flow order. The command unit's last
+register is the sub-block generator, and the first footprint of an accepted command is
+offered to the window 8 cycles after acceptance, its first strip 9 cycles after it (last
+run of the command unit test at ``LANES`` = 2 with no ready stalls).
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
    * - C0
-     - command register at the port
-   * - C1 to C3
-     - reference position multiply (about 20 x 16 bits, pipelined), filter-set selection,
-       sub-block split
+     - command port register (bits 108:0, the reserved bits are never read)
+   * - C1
+     - for each direction, multiplicand, radix-4 Booth digits of the ratio, step and ratio
+       class
+   * - C2
+     - Booth partial products reduced from ten rows to two, reference offset term,
+       sub-block span
+   * - C3
+     - product
    * - C4
-     - per-strip column steppers and footprint bounds
+     - rounded base plus reference term
+   * - C5
+     - start of the division of the first tap column by 24, filter tables, spans with
+       their tail taps
+   * - Generator
+     - first quotient, steps from sub-block to sub-block by shift and add, footprint queue
+       (2 entries), strip queue (2 entries), strip port registers
+   * - K0 to K3
+     - footprint lookup in the window, one row per cycle
    * - W0
-     - residency lookup (one row per cycle), read issue, bank address, arbitration against
-       the registered fill beat, into the bank input registers
+     - read issue (fill rule, credit, registered fill beat), bank address, into the bank
+       registers
    * - W1
      - SRAM access
    * - W2
      - bank alignment, eight banks rotated to a four-word segment, registered
-   * - H0 to H4
-     - tap gather and coefficient lookup, partial products with the first carry-save
-       levels, remaining carry-save levels, final adder and ``shift1``
+   * - H0
+     - segment register, decode of each lane's offset
+   * - H1
+     - tap gather and coefficient lookup
+   * - H2
+     - Booth partial products, 41 rows compressed to 9
+   * - H3
+     - 9 rows compressed to 2
+   * - H4
+     - final adder and ``shift1``
    * - R
      - skid buffer and row file write, readable in the next cycle
-   * - V0 to V5
-     - eight 16:1 row reads, coefficient lookup, carry-save tree, final adder, ``shift2``,
-       offset
+   * - V-seq
+     - issue decision, read slots and phase, registered
+   * - V0
+     - eight 16:1 row reads and coefficient lookup, registered
+   * - V1 to V3
+     - as H2 to H4, with ``shift2`` and the offset of -8192
    * - O
-     - beat packing, two-entry skid buffer and ``pred_`` port register
+     - beat packing, output queue (5 beats), ``pred_`` port register
+
+The 41 rows of each multiply-accumulate are the 32 Booth partial products of eight taps
+(four radix-4 digits of an 8-bit coefficient each), eight rows for the sign of each
+coefficient and one constant row that carries the sign corrections and the addend.
+
+Sizes
+-----
+
+The first synthesis of the whole RTL at ``LANES`` = 2 (``runs/synth_first.rst``) gave
+84,105 cells, the eight banks included. The table sums each unit's submodules from its
+cell report (``build/flow/reports/synth_stat.txt``). Areas are of standard cells only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - First estimate (cells)
+     - Synthesized cells
+     - Area (um2)
+     - Flip-flops
+     - Clock gates
+   * - Command and position
+     - ``u_cmd``
+     - 4,000
+     - 10,646
+     - 1,424.2
+     - 1,570
+     - 23
+   * - Window manager (without banks)
+     - ``u_window``
+     - 12,000
+     - 27,382
+     - 3,880.2
+     - 7,443
+     - 216
+   * - Horizontal filter
+     - ``u_hfilter``
+     - 8,500
+     - 13,881
+     - 1,903.3
+     - 1,013
+     - 9
+   * - Row register file
+     - ``u_rowfile``
+     - 4,500
+     - 9,199
+     - 1,039.9
+     - 918
+     - 29
+   * - Vertical filter and output stage
+     - ``u_vfilter``
+     - 7,000
+     - 15,590
+     - 2,090.9
+     - 1,429
+     - 26
+   * - APB registers and shadow
+     - ``u_apb_regs``, ``u_cfg_shadow``
+     - 2,500
+     - 5,258
+     - 724.2
+     - 1,466
+     - 81
+   * - Bus crossing
+     - ``u_bus_pipe``
+     - 1,100
+     - 2,112
+     - 354.1
+     - 1,056
+     - 0
+   * - Reset synchronizers and top level
+     - 
+     - 300
+     - 29
+     - 3.2
+     - 4
+     - 0
+   * - Total
+     - 
+     - 40,000
+     - 84,097
+     - 11,420.0
+     - 14,899
+     - 384
+
+The wrappers of the first plan are counted in the units that contain them. The banks add
+5,617.9 um2 by their LEF outline (16.72 x 42.0 um each). The first placement run
+(``runs/place_first.rst``) holds 88,698 cells, including 2,652 tap and end cells, the 2,714
+tie cells that placement inserted and the repair buffers, against about 50,000 placed cells in the first plan. Clock
+tree and hold buffers are not in these counts yet.
+
+The excess lies in what the units contain:
+
+- The window's tags are 128 rows of 34 bits, 4,352 flip-flops, and its request queue is
+  32 entries of 36 bits, 1,152 flip-flops. Together they are 5,504 of the unit's 7,443
+  flip-flops, and the lookup alone is 16,568 cells.
+- The row file's eight 16:1 read ports over 32 bits are 8 x 32 x 15 = 3,840 two-input
+  selects, on top of 896 flip-flops of rows and skid entries.
+- Each lane of each filter has one ``rpr_mac8`` whose carry-save tree starts from 32
+  partial-product rows (41 with the sign and constant rows). It is 4,403 cells in the
+  horizontal filter and 6,037 cells in the vertical filter, whose samples are 16 bits
+  wide instead of 10.
+- The configuration is 547 bits (``ENABLE``, two ``CHROMA`` bits, ``CUR_WIN`` and 16
+  ``REF_WIN`` words). It is held once in ``pclk`` and once as the shadow in ``clk``,
+  which is 1,094 flip-flops, and the shadow side adds four 32-bit counters and the
+  128-bit snapshot.
+- The command unit multiplies in both directions at once, and the two position units are
+  3,215 and 3,221 cells.
+- The kit's flip-flop has only an inverted output, so the bus crossing is 1,056
+  flip-flops and 1,056 inverters.
+
+Two trial syntheses with more flattening gained at most 3.4% (``runs/synth_first.rst``),
+so the size lies in the RTL and not in the synthesis settings.
+
+Lane count
+~~~~~~~~~~
+
+At ``LANES`` = 1 the block would lose one horizontal lane (its ``rpr_mac8`` of 4,403 cells
+and its coefficient lookup of about 785 cells, about 680 um2), one vertical lane (6,037
+cells, 799 um2) and about half of the row file (about 4,600 cells, 520 um2). That is
+about 15,800 cells and 2,000 um2 of the first synthesis, which leaves about 68,300
+synthesized cells, still above the first estimate. It would also halve the throughput.
+A primed strip would yield one sample per cycle instead of the required 2.0, and the
+16 x 16 luma block at scale 1 would need 16 strips of 23 rows, 368 cycles of horizontal
+filtering, against the 240-cycle limit. The locked throughput goals hold only at two
+lanes, so ``LANES`` stays at 2 and the size is recorded as above the plan. The
+specification's ceiling in ``signoff/rpr.limits.toml`` is 100,000 synthesized cells.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle, long side west to east, sized from 52% starting
+utilization of cells and banks at the first synthesis. The floorplan stage
+(``flow/floorplan.tcl``, log ``build/flow/logs/2_floorplan.log``) derives it:
+
+- the cells and banks cover 11,420.0 + 5,617.9 = 17,037.9 um2, so 52% asks for a core
+  of 17,037.9 / 0.52 = 32,765 um2,
+- with the die ``W = 1.5 H`` and the core 1.08 um inside it on every side,
+  ``(1.5 H - 2.16) (H - 2.16) = 32,765`` gives H of about 149.6 um,
+- the core height is rounded down to 546 rows of 0.27 um, 147.42 um, so the die is
+  149.58 um high and 1.5 x 149.58 = 224.37 um wide,
+- the core width is rounded down to 4,115 sites of 0.054 um, 222.21 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 224.370 x 149.580 um, (0, 0) to (224.370, 149.580)
+   * - Core
+     - 222.210 x 147.420 um, (1.080, 1.080) to (223.290, 148.500), 32,758.2 um2
+   * - Starting utilization
+     - 52.0%
+   * - Placed utilization, first placement run
+     - 55.1% of the core (cells, taps and banks)
+
+The outline is fixed in ``flow/config.mk`` (``DIE_AREA``, ``CORE_AREA``), so a later
+synthesis no longer moves it.
+
+Bank row
+~~~~~~~~
+
+The banks form one row across the middle, in four mirrored pairs (``MY`` then ``R0``)
+whose pins face a 10 um channel. The pinless backs of neighbouring pairs abut, so the row
+is 8 x 16.72 + 4 x 10 = 173.76 um wide, 78% of the core width. It is centred, from
+x 25.305 to 199.065 um. Its height follows the logic area on each side. The units below
+it (command, window, APB and shadow) have 6,028.6 um2 and those above it (both filters
+and the row file) 5,034.1 um2, so the south gets 54% of the 105.42 um of free height. The
+row's bottom edge is rounded to a multiple of 2.16 um, where rows and the M4 tracks under
+the bank pins line up, which puts the banks from y 58.32 to 100.32 um.
+
+The rows are cut 0.5 um from each bank, so a channel keeps 9 um of rows for its two
+banks' address, write-data and read registers and their hold buffers (the bank Liberty
+asks 50 ps of setup and of hold). ``tapcell`` at 25 um inserted 1,560 taps and 1,092 end
+cells, and reached every channel row, so the floorplan stage's own pass for bare rows
+added none.
+
+Row file fence
+~~~~~~~~~~~~~~
+
+The row file is fenced in an exclusive region in the north-east of the filter band,
+east of the vertical filter and clear of the bus's second stage at the east edge. The
+region is sized for the row file at 45% density, 1,039.9 / 0.45 = 2,311 um2, within the
+limit of 12% of the core (3,931 um2). Its height is two thirds of the band above the
+banks, (148.50 - 100.32) x 2/3 rounded to 118 rows, 31.86 um, so it is 72.52 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Region
+     - (146.83, 116.64) to (219.35, 148.50) um
+   * - Area
+     - 2,311 um2, 7.1% of the core
+   * - Members after the first placement run
+     - 9,199 cells of ``u_rowfile`` plus 230 repair cells
+
+``scripts/check_region.tcl`` (``make region``) measures the region and its contact with
+the vertical filter on the placed database. It has not produced a result yet.
+
+Pins
+~~~~
+
+The pins follow the units behind them. The floorplan stage spreads the south groups in
+the order below, each with a share of the edge that follows its pin count (at least 8).
+Pins on the west and east edges are on M4, and pins on the north and south edges on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span (um)
+     - Layer
+   * - ``bus_in[527:0]``
+     - west
+     - y 60.348 + 0.144 i for bit i, up to 136.236
+     - M4
+   * - ``bus_out[527:0]``
+     - east
+     - the same heights as ``bus_in``
+     - M4
+   * - ``pred_*``
+     - north
+     - x 22.44 to 89.75, over the output stage
+     - M5
+   * - ``clk``, ``rst_n``
+     - south
+     - x 2.00 to 7.98
+     - M5
+   * - ``cmd_*``
+     - south
+     - x 7.98 to 56.53
+     - M5
+   * - ``fill_*``
+     - south
+     - x 56.53 to 146.55, under the bank row
+     - M5
+   * - ``req_*``
+     - south
+     - x 146.55 to 171.20
+     - M5
+   * - ``scan_*``
+     - south
+     - x 171.20 to 183.53
+     - M5
+   * - ``apb_*``
+     - south
+     - x 183.53 to 216.39
+     - M5
+   * - ``pclk``, ``presetn``
+     - south
+     - x 216.39 to 222.37
+     - M5
+
+The bus pitch is the largest whole number of 0.048 um M4 tracks that fits 528 pins
+between 2 um above the bank row's bottom edge and 2 um below the die top. That is
+3 tracks, 0.144 um. Every bit enters and leaves at one height, so it runs straight
+across. Stage 1 is placed at the west edge and stage 2 at the east edge, so the long
+wire between them has a whole cycle.
+
+Routing layers and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` in
+``flow/config.mk``), and M1 carries only cell pins and rails. The grid
+(``flow/pdn.tcl``) rises from the M1 and M2 rails to a mesh on M8 and M9, which also
+carries the block's ``VDD`` and ``VSS`` pins. Each stripe below is one ``VDD`` and one
+``VSS`` strap per pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Offset (um)
+     - Share of the layer
+   * - M1, M2 rails
+     - 0.018
+     - 
+     - 0.54, on the rows
+     - 0
+     - 
+   * - M5
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+     - 4.4%
+   * - M6
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+     - 10.7%
+   * - M7
+     - 0.544
+     - 0.544
+     - 10.8
+     - 2.0
+     - 10.1%
+   * - M8, pins
+     - 1.6
+     - 1.6
+     - 10.8
+     - 2.0
+     - 29.6%
+   * - M9, pins
+     - 1.6
+     - 1.6
+     - 10.8
+     - 2.0
+     - 29.6%
+   * - M5 over each bank
+     - 0.12
+     - 0.072
+     - 2.16
+     - 1.08
+     - 
+
+The share is two straps' width over the pitch. The banks' M4 supply pins are reached by
+the M5 straps across each macro, inside a 0.5 um halo. The M6 to M7 and M8 to M9 cuts
+are spaced wider than the stock via arrays (0.34 x 0.08 um and 0.114 um), because the
+stock arrays break the kit's V6 and V8 spacing rules. The limit on static IR drop is 3%
+per rail, 18.9 mV at 0.63 V, with 3 mW for each bank (24 mW for the eight). The drop has
+not been analysed yet.
+
+Placement
+~~~~~~~~~
+
+Only the banks and the row file are fixed by the floorplan. The placer puts the other
+units by their connections, and the first placement run shows the window around and
+below the bank row, the command unit in the south-west, the APB registers and shadow in
+the south-east, the horizontal filter in a band above the banks, the vertical filter
+north of it beside the row file, and the bus stages at the west and east edges
+(``runs/place_layout.png``).
+
+Clocking and modes
+------------------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - ``pclk``
+     - ``pclk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - 150 ps
+     - 150 ps
+
+There are two modes, each with its own constraints. ``func``
+(``constraints/rpr_func.sdc``) holds ``scan_en`` at 0 by case analysis, and ``shift``
+(``constraints/rpr_shift.sdc``) holds it at 1 and shifts the 16 chains at 100 MHz on both
+clocks. Both files apply 5% early and late derates to cells and nets and 10% to the
+banks, whose Liberty has a typical corner only. Every input is driven by
+``BUFx2_ASAP7_75t_L`` and every output drives 10 fF. Until the clock tree is built the
+clocks are ideal, and the constraints switch to propagated clocks once it is.
+
+Crossings
+~~~~~~~~~
+
+The two clocks are never timed against each other. Everything that crosses goes through
+``rpr_apb_regs`` and ``rpr_cfg_shadow``. Single-bit levels pass through ``rpr_sync``, and the
+547-bit configuration and the 128-bit counter snapshot cross as data held under a
+four-phase handshake. The constraints bound every path from one clock to the other to 1000 ps and
+drop its hold check. ``doc/cdc.rst`` gives the signals, the handshakes and what each
+reset does to them.
+
+Resets
+~~~~~~
+
+``rst_n`` belongs to ``clk`` and ``presetn`` to ``pclk``. Both are active low and may be
+asserted asynchronously. Each passes a two-flop ``rpr_reset_sync`` in its own domain, and
+every register then resets synchronously. Only control and valid registers are reset.
+The constraints bound each raw reset to its synchronizer to 1000 ps and drop its hold
+check. The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``pclk`` cycles for
+``presetn``, and the interface specification states what each reset does alone.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS a 1000 ps stage keeps about 820 ps for logic and wire. The terms are those of the
+first plan, as the design review restated them (DR11 in ``doc/design_review.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - Period
+     - 1000
+   * - Setup uncertainty
+     - -30
+   * - Scan flop clock-to-output
+     - -67
+   * - Setup
+     - -26
+   * - 5% late derate, at most
+     - -50
+   * - Left for logic and wire
+     - 827
+
+The first placement run measured 58.7 ps from ``SDFHx1`` clock to output at 1.3 fF and
+22.9 to 50.6 ps of setup, depending on the input slew (``build/flow/reports/3_place_paths.txt``).
+The carry-save trees are therefore split over two stages and written as XOR and
+majority logic, which synthesis maps to LVT and SLVT gates rather than the stock
+full-adder cells. The stage budgets below rest on the typical-only bank Liberty and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Port to first register (fill)
+     - 1000 - 550 - 30 = 420 ps, less setup and derate, about 400 ps
+   * - Bank clock to aligned segment register
+     - 218 ps access x 1.10 derate = 240 ps, plus the 8:1 rotate and wire, under 600 ps
+   * - Half of a carry-save tree
+     - under 500 ps
+   * - Row file read (16:1) to register
+     - under 500 ps
+
+Placed timing with scan flops, clock gates, derates and uncertainty must be within 5% of
+the period before routing begins. The first placement run met setup with 93.9 ps of
+worst slack and no negative slack. Its worst path runs from the fill pointer through
+three repair buffers to a bank address register (stage W0), and no filter path is among
+the 20 worst. Hold has not been analysed yet. The cell mix is LVT by default, SLVT on
+critical paths up to 35% of the cells, and RVT where slack allows. The first placement
+run has 21.7% SLVT. Hold repair may use the kit's HB delay cells, which stay barred for
+synthesis and placement.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each interface's budget is an external delay on all of its ports in both directions,
+taken from the mean clock arrival at the block's registers. The time left inside the
+block is the period less the delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - External delay (ps)
+     - Left inside (ps)
+     - First placement run
+   * - ``cmd_*``
+     - ``clk``
+     - 400
+     - 570
+     - 
+   * - ``req_*``
+     - ``clk``
+     - 450
+     - 520
+     - 
+   * - ``fill_*`` (inputs only)
+     - ``clk``
+     - 550
+     - 420
+     - 
+   * - ``pred_*``
+     - ``clk``
+     - 400
+     - 570
+     - 
+   * - ``bus_*``
+     - ``clk``
+     - 500
+     - 470
+     - ``bus_out`` worst slack 101.9 ps
+   * - ``apb_*``
+     - ``pclk``
+     - 2500
+     - 2350
+     - more than 2 ns of slack
+   * - ``scan_in``, ``scan_out`` 0 to 14, functional
+     - ``clk``
+     - 500
+     - 470
+     - 
+   * - ``scan_in[15]``, ``scan_out[15]``, functional
+     - ``pclk``
+     - 2500
+     - 2350
+     - 
+   * - ``scan_in``, ``scan_out``, shift
+     - both
+     - 2000
+     - 7970 on ``clk``, 7850 on ``pclk``
+     - 
+
+The empty cells are interfaces that were not among the 20 worst paths of each group.
+Every input is registered at the port except ``req_ready`` and ``pred_ready``. Each of
+these drives the load of its own port register directly, one select level.
 
 Clock gating
 ------------
 
-Every unit's registers are clocked through ``rpr_clock_gate`` cells, one for each pipeline
-stage, enabled by that stage's valid bit, and one for each row of the row register file.
-The test enable of every gate is ``scan_en``. Two groups run on the free clock. The
-loop-filter bus stages have no gate and no reset, because their protocol belongs to the
-reconstruction block and this block cannot tell when the bus is idle. The synchronizers
-and reset synchronizers have no gate either, because they must sample every edge.
+Every unit's registers are clocked through ``rpr_clock_gate`` cells, enabled by the valid
+bit of each pipeline stage, and in the row register file one for each of the 16 rows and
+each of the 12 skid entries. The test enable of every gate is ``scan_en``. The first
+synthesis has 384 gates, 216 of them in the window. Two groups run on the free clock.
+The loop-filter bus stages have no gate and no reset, because their protocol belongs to
+the reconstruction block and this block cannot tell when the bus is idle. The
+synchronizers and reset synchronizers have no gate either, because they must sample
+every edge.
+
+Verification plan
+-----------------
+
+The specification and a bit-exact Python model (``model/rpr_model.py``, ITU-T H.266
+clause 8.5.6.3, 10-bit luma and chroma, every filter table, reference picture
+resampling positions) come first. The model writes the test cases in ``tests/cases``
+(``make cases``), and ``make model-test`` checks the model, the cases and ``rpr_coef``.
+The table gives what has been run and with what result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - How to run
+     - Last result
+   * - Top-level testbench, 11 runs (``tb/README.rst``)
+     - ``make bench``
+     - 10 of 11 runs pass. ``+test=config`` fails. ``block16_cycles`` 213 (at most
+       240), ``strip_samples_per_cycle`` 2.000 (at least 2.0)
+   * - Murphi models of the window protocol (``doc/window.rst``)
+     - ``make model``
+     - both pass, 5.5 and 13.4 million states, about three minutes
+   * - Command unit test, ``LANES`` 1, 2 and 4, with and without ready stalls
+     - ``python3 tb/unit/cmd/check_cmd.py``
+     - pass, 3,095 footprints and 32,596 strips compared at 2 lanes
+   * - Window unit test (``doc/window.rst``)
+     - ``make -C tb/unit/window test``
+     - seeds 1 to 12 pass
+   * - Horizontal filter and ``rpr_mac8`` unit tests, ``LANES`` 1, 2 and 4
+     - ``tb/unit/hfilter/run.sh``
+     - pass
+   * - Row file and vertical filter unit tests, ``LANES`` 1, 2 and 4
+     - ``tb/unit/vfilter/run.sh``
+     - pass
+   * - APB and shadow unit test at five ``pclk`` phases (``doc/cdc.rst``)
+     - ``tb/unit/apb/run.sh``
+     - pass at every phase
+   * - Scan shift simulation (``scripts/README.rst``)
+     - ``make scan-sim``
+     - pass on the first placement database, 16 chains, 14,899 flops
+   * - Four-state reset simulation
+     - ``make xsim``
+     - pass on the first synthesis netlist, 5 control outputs known
+   * - Floorplan and scan check
+     - ``make floorplan-check``
+     - pass on the first placement database, 24 items
+   * - Row file region, SLVT share
+     - ``make region``, ``make vt``
+     - not run yet. The first placement run counts 21.7% SLVT
+   * - Early sign-off
+     - ``make early``
+     - on the first placement database, 5 groups pass (``SIGNOFF PARTIAL``)
+
+The failing bench run presents a command one ``pclk`` cycle into the access phase of a
+``REF_WIN`` write and expects the new configuration. The block accepted it 1.4 ns later
+with the old one, before ``cmd_ready`` fell. The interface specification allows that
+outcome (Configuration writes), so the run's expectation and the specification disagree,
+and one of them must change.
+
+Sign-off (``signoff run signoff/rpr.toml``) adds the bench on the netlists, coverage and
+mutants, equivalence, the clock-domain crossings, setup and hold in both modes at the
+slow and fast corners with extracted parasitics and 5% OCV, port budgets, slew,
+capacitance and fanout, routing, antennas, the power grid and static IR drop, DRC and
+LVS. None of these has been run yet, because the flow stops at placement. The clock
+tree, routing and finishing stages are not written, and the routed database and GDS
+that ``signoff/rpr.toml`` names do not exist.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. It will be frozen after the first full pass from synthesis
+to a routed, signed-off database. Until then the figures above can change with each
+landing. At the freeze the outline joins the sign-off limits, and coverage joins CI.

@@ -1,0 +1,12 @@
+Flutemouth-RPR
+==============
+
+.. toctree::
+   :maxdepth: 2
+
+   interface
+   plan
+   window
+   cdc
+   integration
+   design_review
