@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is one run of the flow on the whole design at ``LANES`` = 2. Timing is at SS
+in functional mode with derates and uncertainty. Placement figures use ideal clocks and
+estimated parasitics, later stages propagated clocks. Hold is the worst of SS and FF.
+A dash means that the stage did not measure the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC count
+     - Cell area (um2)
+     - Record
+   * - first synthesis
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11,420 (84,105 cells)
+     - ``synth_first.rst``
+   * - first placement, ``scan_en`` held
+     - placement
+     - 93.3
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``place_first.rst``
+   * - placement, ties repaired
+     - placement
+     - 93.9
+     - 0
+     - 
+     - 
+     - 
+     - 18,170 (88,698 cells)
+     - ``place_first.rst``
+   * - placement, row file cells fenced
+     - placement
+     - 93.9
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - ``region_fence.rst``
+   * - clock tree with hold repair
+     - clock tree
+     - 26.3
+     - 0
+     - -5.1
+     - 
+     - 
+     - 19,875
+     - clock tree stage log
+   * - global route with repair
+     - global route
+     - 4.3
+     - 0
+     - 2.5
+     - 0
+     - 
+     - 
+     - global route stage log
