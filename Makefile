@@ -17,7 +17,7 @@ all: lint bench
 include model/cases.mk
 include tb/bench.mk
 include flow/flow.mk
-include flow/back.mk
+-include flow/back.mk
 include scripts/checks.mk
 include formal/model.mk
 
