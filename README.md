@@ -12,8 +12,9 @@ loop-filter bus of a neighbouring block that crosses it through two register sta
 
 The design is **not signed off**. The RTL, the testbench and the flow through placement
 are complete, and the clock tree and routing stages exist, but no full run of the
-sign-off command has been made yet. The figures below come from commit `HEAD` of this
-file's history unless a run names another.
+sign-off command has been made yet. The bench, mutant and coverage figures below were
+measured at commit 1f472f5 and the placement figures at commit a6221f5; the RTL is the
+same in both.
 
 ## Targets and measured results
 
