@@ -1,0 +1,40 @@
+# Flutemouth-RPR physical flow, clock tree to final layout
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_OUT ?= build/flow
+BACK_THREADS ?= 8
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+BACK_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_OUT) NUM_CORES=$(BACK_THREADS) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  /usr/bin/time -f '%C: %e s elapsed, %M kB peak' \
+  openroad -exit -no_init -no_splash -threads $(BACK_THREADS)
+BACK_COMMON = flow/cts_corners.tcl flow/cts_skew.tcl constraints/rpr_func.sdc
+
+.PHONY: cts route finish finish-image
+
+cts: $(FLOW_OUT)/4_cts.odb
+route: $(FLOW_OUT)/5_route.odb
+finish: $(FLOW_OUT)/6_final.gds
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb flow/cts.tcl $(BACK_COMMON)
+	mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	$(BACK_RUN) -log $(FLOW_OUT)/logs/4_cts.log flow/cts.tcl
+
+$(FLOW_OUT)/5_groute.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl $(BACK_COMMON)
+	ROUTE_STEP=global $(BACK_RUN) -log $(FLOW_OUT)/logs/5_groute.log flow/route.tcl
+
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_groute.odb
+	ROUTE_STEP=detail $(BACK_RUN) -log $(FLOW_OUT)/logs/5_route.log flow/route.tcl
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_route.odb flow/finish.tcl $(BACK_COMMON)
+	$(BACK_RUN) -log $(FLOW_OUT)/logs/6_finish.log flow/finish.tcl
+
+$(FLOW_OUT)/6_final.def: $(FLOW_OUT)/6_final.odb
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def
+
+finish-image: runs/6_final_layout.png
+
+runs/6_final_layout.png: $(FLOW_OUT)/6_final.gds flow/finish_image.py
+	klayout -zz -r flow/finish_image.py -rd gds_file=$(FLOW_OUT)/6_final.gds -rd png_file=$@

@@ -1,0 +1,209 @@
+# Clock tree
+
+set stage_input 3_place.odb
+source flow/cts_corners.tcl
+source flow/cts_skew.tcl
+read_constraints
+
+# Estimate clock wires as M5, where the trunk is routed. The platform's
+# clock estimate of 51 ohm/um is over twice what M5 has.
+set_wire_rc -clock -layer M5
+
+# Take the banks off clk while the tree is built, because the tree builder
+# would give them a macro tree of their own, clocked well ahead of the
+# registers.
+set bank_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set iterm [$inst findITerm clk]
+    lappend bank_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "Took [llength $bank_pins] bank clock pins off clk"
+
+# build the trees
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 25 \
+  -repair_clock_nets
+
+# Give the far registers of each stretched leaf net a buffer of their own
+# beside them. The tree builder leaves some leaf nets of the small gated
+# trees spread over up to 130 um, whose far clock pins then see over 100 ps
+# of slew at SS. Only pins over the slew bound and beyond the distance move.
+# The new buffer stands in parallel with the leaf driver, on its input net,
+# so that the moved registers are not a stage later, unless the driver is
+# a clock gate.
+proc split_far_sinks {limit slew_bound buffer_cell} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set limit [expr {round($limit * $::dbu)}]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set far_by_net [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL" || [get_property $pin slew_max] <= $slew_bound} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $limit} {
+      dict lappend far_by_net [$net getName] [list $distance $x $y $iterm]
+    }
+  }
+  set added 0
+  dict for {net_name far} $far_by_net {
+    set net [$::block findNet $net_name]
+    set driver [[$net getFirstOutput] getInst]
+    set source_net $net
+    if {![string match ICG* [[$driver getMaster] getName]]} {
+      set source_net [[$driver findITerm A] getNet]
+    }
+    set far [lsort -integer -decreasing -index 0 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] distance seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink distance x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $limit} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      set buffer [odb::dbInst_create $::block $master clock_split_$added]
+      set split_net [odb::dbNet_create $::block clock_split_net_$added]
+      $split_net setSigType CLOCK
+      [$buffer findITerm A] connect $source_net
+      [$buffer findITerm Y] connect $split_net
+      foreach sink $group {
+        set iterm [lindex $sink 3]
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      set center_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set center_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      $buffer setLocation $center_x $center_y
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "Added $added buffers for far clock pins"
+}
+split_far_sinks 15 30 BUFx4_ASAP7_75t_L
+
+# Return the tree net that clocks the clock gate above a register, or the
+# net above the register's own leaf buffer where no gate is in between.
+proc gate_level_net {register_net} {
+  set net $register_net
+  set below $register_net
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $below
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm CLK] getNet]
+    }
+    set below $net
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Hang each bank on the register tree through a buffer of its own, driven
+# from the net that clocks the gate of its input registers. The bank is then
+# clocked about one gate and leaf stage ahead of those registers, which
+# covers most of its 50 ps hold time, and no later than its read registers
+# need.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach iterm $bank_pins {
+  set bank [$iterm getInst]
+  set register [[[[$bank findITerm {addr_in[0]}] getNet] getFirstOutput] getInst]
+  while {[$register findITerm CLK] eq "NULL"} {
+    set register [[[[$register findITerm A] getNet] getFirstOutput] getInst]
+  }
+  set source_net [gate_level_net [[$register findITerm CLK] getNet]]
+  set index [lsearch $bank_pins $iterm]
+  set buffer [odb::dbInst_create $block $buffer_master bank_clock_buffer_$index]
+  set net [odb::dbNet_create $block bank_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set pin_box [$iterm getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "[$bank getName] clocked from [$source_net getName], beside [$register getName]"
+}
+
+# Time with the built tree, which also moves the port budgets to the
+# registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_port_skew $reports/4_cts_skew_built.txt
+report_corners 4_cts_built
+
+# repair setup
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Repair hold at both corners, with the HB delay cells freed for this step
+# only, because the resizer would take them for plain buffers elsewhere.
+set before [dict create]
+foreach cell [get_cells -hierarchical *] {
+  dict set before [get_full_name $cell] 1
+}
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+
+# Count the hold cells by the clock of the registers they feed.
+set domain_of [dict create]
+foreach clock {clk pclk} {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict lappend domain_of [get_full_name $cell] $clock
+  }
+}
+set hold_count [dict create clk 0 pclk 0 both 0]
+set hold_masters [dict create]
+foreach cell [get_cells -hierarchical *] {
+  if {[dict exists $before [get_full_name $cell]]} {
+    continue
+  }
+  dict incr hold_masters [get_property $cell ref_name]
+  set clocks {}
+  foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $domain_of $name]} {
+      lappend clocks {*}[dict get $domain_of $name]
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  dict incr hold_count [expr {[llength $clocks] == 1 ? $clocks : "both"}]
+}
+puts "Hold cells by domain: $hold_count"
+puts "Hold cells by master: $hold_masters"
+
+# legalize
+join_fence
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# report
+report_port_skew $reports/4_cts_skew.txt
+report_corners 4_cts
+
+# Write the database.
+write_db $flow_out/4_cts.odb
+report_stage_time cts

@@ -1,0 +1,87 @@
+# Two-corner stage setup
+
+set flow_out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set reports $flow_out/reports
+set stage_start [clock seconds]
+set_thread_count $::env(NUM_CORES)
+file mkdir $reports
+
+# Read SS for setup and FF for hold. The banks have a typical view only, so
+# both corners take it, with the SDC's 10% derate.
+source $platform_dir/liberty_suppressions.tcl
+define_corners ss ff
+foreach corner {ss ff} {
+  set tag [string toupper $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                    SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $family $vt $tag]
+    }
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
+}
+
+# read the database
+puts "Reading $flow_out/$stage_input"
+read_db $flow_out/$stage_input
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+source $platform_dir/setRC.tcl
+
+# Read the constraints, then free scan_en as the earlier stages do, so that
+# the shift paths are repaired too.
+proc read_constraints {} {
+  read_sdc constraints/rpr_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock clk 500 [get_ports scan_en]
+  set_input_delay -clock pclk 500 -add_delay [get_ports scan_en]
+}
+
+# Put new cells that landed in the row file fence into its group, so that
+# legalization leaves them there.
+proc join_fence {} {
+  set region [$::block findRegion rowfile_fence]
+  set fence [lindex [$region getBoundaries] 0]
+  set group [lindex [$region getGroups] 0]
+  set joined 0
+  foreach inst [$::block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "Added $joined new cells to the row file fence"
+}
+
+# Print the stage's wall time.
+proc report_stage_time {stage} {
+  puts [format "%s took %d s" $stage [expr {[clock seconds] - $::stage_start}]]
+}
+
+# Report setup at SS and hold at both corners in functional mode, then free
+# scan_en again for any later repair.
+proc report_corners {stage} {
+  set_case_analysis 0 [get_ports scan_en]
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      puts [format "%s %s %s: worst slack %.1f ps, total negative slack %.1f ps" \
+              $stage $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst $total]
+    }
+  }
+  report_checks -path_delay max -scenes ss -group_path_count 20 -format end -digits 1 > $::reports/${stage}_setup_ss.txt
+  report_checks -path_delay min -scenes ff -group_path_count 20 -format end -digits 1 > $::reports/${stage}_hold_ff.txt
+  report_checks -path_delay max -scenes ss -group_path_count 1 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -scenes ff -group_path_count 1 -fields {slew cap fanout} -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+  unset_case_analysis [get_ports scan_en]
+}

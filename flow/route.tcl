@@ -1,0 +1,69 @@
+# Routing
+
+set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
+set stage_input [expr {$route_step eq "global" ? "4_cts.odb" : "5_groute.odb"}]
+source flow/cts_corners.tcl
+source flow/cts_skew.tcl
+set ::clock_tree_built 1
+read_constraints
+
+# Route signals on M2 to M7 and the clock trees on M4 to M7. M1 carries only
+# the cells' own pins, and M8 and M9 only the supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+if {$route_step eq "global"} {
+  # global route
+  pin_access
+  global_route -congestion_iterations 30 -congestion_report_file $reports/5_groute_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_port_skew $reports/5_groute_skew.txt
+  report_corners 5_groute
+
+  # Repair what the routed wires moved: slew and load, then setup, then
+  # hold at both corners with the HB delay cells freed again.
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 3
+  set_dont_use $delay_cells
+  join_fence
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/5_groute_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_port_skew $reports/5_groute_skew_repaired.txt
+  report_corners 5_groute_repaired
+
+  # Write the database.
+  write_db $flow_out/5_groute.odb
+  report_stage_time groute
+  exit
+}
+
+# detailed route
+detailed_route \
+  -output_drc $reports/5_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+set drc_markers 0
+if {[file exists $reports/5_route_drc.rpt]} {
+  set drc_file [open $reports/5_route_drc.rpt]
+  set drc_markers [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+}
+puts "Router DRC markers: $drc_markers"
+
+# Check the antennas. The kit's technology LEF has no antenna rules and no
+# diode cell, so a violation here stops the flow instead of being repaired.
+set antennas [check_antennas -report_file $reports/5_route_antennas.txt]
+puts "Antenna violations: $antennas"
+if {$antennas} {
+  error "$antennas nets break the antenna rules"
+}
+
+# Write the database.
+write_db $flow_out/5_route.odb
+report_stage_time route
