@@ -54,7 +54,7 @@ A dash means that the stage did not measure the figure.
      - 
      - 
      - ``region_fence.rst``
-   * - clock tree with hold repair
+   * - first clock tree with hold repair
      - clock tree
      - 26.3
      - 0
@@ -62,8 +62,8 @@ A dash means that the stage did not measure the figure.
      - 
      - 
      - 19,875
-     - clock tree stage log
-   * - global route with repair
+     - ``cts_groute.rst``
+   * - global route on the first tree, with repair
      - global route
      - 4.3
      - 0
@@ -71,4 +71,22 @@ A dash means that the stage did not measure the figure.
      - 0
      - 
      - 
-     - global route stage log
+     - ``cts_groute.rst``
+   * - second clock tree with hold repair
+     - clock tree
+     - 6.6
+     - 0
+     - -3.1
+     - 
+     - 
+     - 
+     - ``cts_groute.rst``
+   * - global route on the second tree, with repair
+     - global route
+     - -3.1
+     - 
+     - 2.6
+     - 
+     - 
+     - 
+     - ``cts_groute.rst``

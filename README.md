@@ -11,8 +11,8 @@ loop-filter bus of a neighbouring block that crosses it through two register sta
 ![Placed layout: banks dark grey, window manager red, command unit orange, horizontal filter green, row file purple, vertical filter blue](runs/place_layout.png)
 
 The design is **not signed off**. The RTL, the testbench and the flow through placement
-are complete, and the clock tree and routing stages exist, but no full run of the
-sign-off command has been made yet. The bench, mutant and coverage figures below were
+are complete, the clock tree and global route stages have run, and detailed routing
+has not finished. No full run of the sign-off command has been made yet. The bench, mutant and coverage figures below were
 measured at commit 1f472f5 and the placement figures at commit a6221f5; the RTL is the
 same in both.
 
@@ -20,8 +20,9 @@ same in both.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +93.9 ps after placement (ideal clocks); +4.3 ps after global route and repair (propagated clocks) | `runs/place_first.rst`; global route stage log |
-| Hold, SS and FF | >= 0 | +14.3 ps SS, +2.5 ps FF after global route and repair (estimated parasitics) | global route stage log |
+| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +93.9 ps after placement (ideal clocks); -3.1 ps after clock tree and global route with repair (estimated parasitics) | `runs/place_first.rst`, `runs/cts_groute.rst` |
+| Hold at FF | >= 0 | +2.6 ps after global route and repair (estimated parasitics), 8,732 hold cells | `runs/cts_groute.rst` |
+| Port register skew | within 50 ps of the mean | 56.2 ps worst on clk at SS | `runs/cts_groute.rst` |
 | APB clock | 200 MHz | met in the same runs | as above |
 | 16 x 16 luma block, resident | <= 240 cycles | 213 cycles | bench run `test=workload` under `signoff --only design,bench` |
 | Primed strip throughput | >= 2.0 samples per cycle | 2.000 (lowest of vertical ratios 1, 1/2, 1/8) | same |
