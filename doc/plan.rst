@@ -336,8 +336,8 @@ cell report (``build/flow/reports/synth_stat.txt``). Areas are of standard cells
 The wrappers of the first plan are counted in the units that contain them. The banks add
 5,617.9 um2 by their LEF outline (16.72 x 42.0 um each). The first placement run
 (``runs/place_first.rst``) holds 88,698 cells, including 2,652 tap and end cells, the 2,714
-tie cells that placement inserted and the repair buffers, against about 50,000 placed cells in the first plan. Clock
-tree and hold buffers are not in these counts yet.
+tie cells that placement inserted and the repair buffers, against about 50,000 placed cells in the first plan. The clock tree stage
+adds 8,732 hold cells on top (``runs/cts_groute.rst``).
 
 The excess lies in what the units contain:
 
@@ -697,7 +697,9 @@ Placed timing with scan flops, clock gates, derates and uncertainty must be with
 the period before routing begins. The first placement run met setup with 93.9 ps of
 worst slack and no negative slack. Its worst path runs from the fill pointer through
 three repair buffers to a bank address register (stage W0), and no filter path is among
-the 20 worst. Hold has not been analysed yet. The cell mix is LVT by default, SLVT on
+the 20 worst. After the clock tree and global route with repair (``runs/cts_groute.rst``,
+estimated parasitics), setup is 3.1 ps short on two bank clock-gate enables and hold at
+FF has 2.6 ps of slack, with 8,732 hold cells (5,797 on ``clk``, 2,264 on ``pclk``). The cell mix is LVT by default, SLVT on
 critical paths up to 35% of the cells, and RVT where slack allows. The first placement
 run has 21.7% SLVT. Hold repair may use the kit's HB delay cells, which stay barred for
 synthesis and placement.
