@@ -58,7 +58,8 @@ One ``clk`` port register at SS lies 56.2 ps from the mean, against the 50 ps ba
 (5% of the period), so port skew is not met yet. The worst clock pin slew is 57.2 ps at
 SS, which bounds the typical-corner slew under the 60 ps limit.
 
-Not finished: detailed routing had started when this record was written, and fill, GDS,
-extraction and the sign-off run have not run. The hold cell count of 8,732 is far above
+Not finished: detailed routing (started at 21:14 with 8 threads) had completed only its
+0th iteration by 22:00, with ``Number of violations = 38989``, so the run's end is not
+known. Fill, GDS, extraction and the sign-off run have not run. The hold cell count of 8,732 is far above
 the plan's 3,000 to 5,000, with 2,264 cells on the ``pclk`` domain alone, where the
 150 ps hold uncertainty applies to every short link and to scan chain 15.
