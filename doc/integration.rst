@@ -171,30 +171,76 @@ pins adds to it. The drop has not been analysed yet.
 Hand-off views
 --------------
 
+You build the hand-off views with ``make views`` once the final database
+(``build/flow/6_final.odb``) exists. Each Liberty model is written in an OpenROAD session
+of its own with only its corner loaded, and the SS session also writes the LEF, the
+netlists, the SPEF and the SDC. The views are placed in ``build/flow/views/``. The target
+fails unless every file below is there and not empty, and both Liberty files contain the
+cell ``rpr`` with the pins ``clk`` and ``pclk``.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Status
-   * - GDS
-     - does not exist yet, because the flow has no routing or finishing stage
-   * - LEF abstract
-     - does not exist yet
-   * - Liberty at SS and FF
-     - does not exist yet
-   * - Netlist
-     - only the synthesized netlist without scan (``build/flow/1_2_yosys.v``). The
-       scan-stitched netlist exists only inside the placed database
-       (``build/flow/3_place.odb``)
-   * - SPEF
-     - does not exist yet, because there is no routed database
-   * - SDC
-     - ``constraints/rpr_func.sdc`` (functional) and ``constraints/rpr_shift.sdc`` (scan
-       shift), as sources. They read the sign-off command's port-budget helper
-       (``/opt/signoff/sdc.tcl``), so a written-out copy is needed for other tools
+   * - File
+     - Contents
+     - Corner
+     - How it is made
+   * - ``rpr.gds``
+     - layout, with the banks as empty cells because the kit has no layout for them
+     - 
+     - ``make views`` copies ``6_final.gds`` of ``make finish``
+   * - ``rpr.lef``
+     - abstract with pins and obstructions
+     - 
+     - ``make views`` (``write_abstract_lef``)
+   * - ``rpr_ss.lib``
+     - timing model, library ``rpr_ss``, cell ``rpr``
+     - SS, 0.63 V, 100 C
+     - ``make views`` (``write_timing_model``)
+   * - ``rpr_ff.lib``
+     - timing model, library ``rpr_ff``, cell ``rpr``
+     - FF, 0.77 V, 0 C
+     - ``make views`` (``write_timing_model``)
+   * - ``rpr.v``
+     - final netlist without filler and tap cells
+     - 
+     - ``make views`` (``write_verilog``)
+   * - ``rpr_pg.v``
+     - final netlist with every cell and its ``VDD`` and ``VSS`` connections
+     - 
+     - ``make views`` (``write_verilog -include_pwr_gnd``)
+   * - ``rpr.spef``
+     - extracted parasitics
+     - both, because the kit's extraction rules have one corner
+     - ``make views`` copies ``6_final.spef`` of ``make finish``
+   * - ``rpr_func.sdc``
+     - functional constraints in plain SDC, in ps and fF
+     - 
+     - ``make views`` (``write_sdc``)
 
-None of the views is built by ``make`` yet. The timing of any view will rest on the
-banks' typical-only Liberty, so the bank paths in it will be estimates.
+The Liberty models rest on the banks' typical-only Liberty, so every figure in them that
+involves a bank path is an estimate. They carry no derate, because ``write_timing_model``
+sets the SDC's derates aside. Neither the 5% OCV nor the banks' 10% is in them, so you
+must apply your own at the top. Clock-to-output, setup and hold are counted from the
+``clk`` and ``pclk`` pins with no driver in front of them. The models are written from a
+run-time copy of the SDC without ``set_driving_cell``, because the driver of the clock
+port would otherwise be counted into every arc. ``rpr_func.sdc`` keeps the
+``BUFx2_ASAP7_75t_L`` drivers for timing the block alone, and it measures the port delays
+from a named register clock pin (``-reference_pin``) as sign-off does.
+
+The LEF obstructs every layer from M1 to M9 over the whole outline, because M1 to M7
+carry the block's own signals everywhere. You must not route across the block. Your grid
+joins the block's supply on the ``VDD`` and ``VSS`` pins, which are the block's own
+straps on M8 and M9.
+
+Only the functional mode is written out. The shift mode stays in
+``constraints/rpr_shift.sdc``, which needs the sign-off command's port-budget helper.
+
+No view has been written from a final database yet. The script has run only on databases
+from before the clock tree, with placement estimates in place of the SPEF and with ideal
+clocks. You can write such early views yourself with ``make build/views_early/rpr_ff.lib
+VIEW_INPUT=3_place.odb VIEW_OUT=build/views_early``. They have no clock insertion delay,
+so they serve only to start the top.
 
 Scan
 ----
