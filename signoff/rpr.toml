@@ -97,11 +97,27 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets, each sampled by its own two-flop rpr_reset_sync"
 
+# handshake flags between clk and pclk
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan_en selects SI on every flop in shift mode, so the raw resets reach no register"
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_req", "u_apb_regs.snap_req", "u_apb_regs.reset_flag",
+        "u_cfg_shadow.cfg_ack", "u_cfg_shadow.snap_ack", "u_cfg_shadow.reset_flag",
+        "u_cfg_shadow.need_cfg", "u_cfg_shadow.idle_flag"]
+reason = "level request, acknowledge and status flags, each registered in its own domain and sampled by a two-flop rpr_sync"
+
+# held configuration and snapshot words
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.chroma", "u_apb_regs.enable", "u_apb_regs.g_cur_win[*].value",
+        "u_apb_regs.g_ref_win[*].g_byte[*].value"]
+to = ["u_cfg_shadow.shadow"]
+reason = "the APB side holds the registers while cfg_req is high and until cfg_ack returns, and the clk side loads the shadow only on the synchronized cfg_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_shadow.snap_data"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "the clk side holds the counter snapshot from snap_ack until snap_req falls, and the APB read data takes it only on the synchronized snap_ack"
 
 [[macro]]
 name = "fakeram_256x64"
