@@ -10,7 +10,7 @@ KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 PLACED_DB ?= build/flow/3_place.odb
 
-.PHONY: all lint bench mutants coverage early region vt test ci signoff clean
+.PHONY: all lint bench mutants coverage early region vt test ci signoff signoff-run clean
 
 all: lint bench
 
@@ -18,6 +18,7 @@ include model/cases.mk
 include tb/bench.mk
 include flow/flow.mk
 -include flow/back.mk
+-include flow/views.mk
 include scripts/checks.mk
 include formal/model.mk
 
@@ -66,9 +67,30 @@ ci:
 
 test: ci
 
-# full rebuild to sign-off
-signoff: place
-	signoff run signoff/rpr.toml
+# Rebuild every stage to the GDS, then run the sign-off command and the own
+# checks on the final database. Every step runs even if an earlier one fails.
+FINAL_DB = build/flow/6_final.odb
+SIGNOFF_STEPS := signoff-run scan-sim xsim region vt floorplan-check
+
+signoff: finish
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: running $$step"; \
+	  if $(MAKE) --no-print-directory $$step SCAN_DB=$(FINAL_DB) XSIM_NETLIST=build/checks/final/rpr_final.v; \
+	  then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "signoff: failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: finish
+	signoff run signoff/rpr.toml --record
+
+# final netlist for the four-state run
+build/checks/final/rpr_final.v: $(FINAL_DB) scripts/scan_sim/write_netlist.tcl
+	mkdir -p $(@D)
+	DB=$(FINAL_DB) NETLIST=$@ $(OPENROAD) scripts/scan_sim/write_netlist.tcl
 
 clean:
 	rm -rf build/*
