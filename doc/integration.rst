@@ -212,7 +212,8 @@ cell ``rpr`` with the pins ``clk`` and ``pclk``.
    * - ``rpr.spef``
      - extracted parasitics
      - both, because the kit's extraction rules have one corner
-     - ``make views`` copies ``6_final.spef`` of ``make finish``
+     - ``make views`` copies ``6_final.spef`` of ``make finish``, or extracts its own if
+       that file is missing or older than the database
    * - ``rpr_func.sdc``
      - functional constraints in plain SDC, in ps and fF
      - 
@@ -236,11 +237,13 @@ straps on M8 and M9.
 Only the functional mode is written out. The shift mode stays in
 ``constraints/rpr_shift.sdc``, which needs the sign-off command's port-budget helper.
 
-No view has been written from a final database yet. The script has run only on databases
-from before the clock tree, with placement estimates in place of the SPEF and with ideal
-clocks. You can write such early views yourself with ``make build/views_early/rpr_ff.lib
-VIEW_INPUT=3_place.odb VIEW_OUT=build/views_early``. They have no clock insertion delay,
-so they serve only to start the top.
+No view has been written from a final database yet. The script has run on the placed
+database and on the clock tree database, with placement estimates in place of the SPEF.
+You can write such early views yourself, for example with ``make
+build/views_early/rpr_ff.lib VIEW_INPUT=4_cts.odb VIEW_OUT=build/views_early``. Views of
+the placed database have ideal clocks. Views of the clock tree database carry an
+insertion delay on estimated wires, which routing will change. Either kind serves only
+to start the top, and you must not balance the top's clock to it.
 
 Scan
 ----

@@ -37,9 +37,12 @@ exec env GDS_ALLOW_EMPTY=fakeram.* klayout -zz -rd design_name=rpr \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "Wrote $flow_out/6_final.gds"
 
-# extract
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics
+# Extract with the kit's rules. M8 and M9 get the rules' resistance, since
+# the platform leaves them at zero.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_out/6_final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $flow_out/6_final.spef

@@ -27,8 +27,9 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 
 # read the database
-puts "Reading $flow_out/$view_input"
-read_db $flow_out/$view_input
+set database $flow_out/$view_input
+puts "Reading $database"
+read_db $database
 source $platform_dir/setRC.tcl
 
 # Give M8 and M9 the extraction rules' resistance, because the platform
@@ -36,18 +37,19 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Take the finishing stage's SPEF, or extract one if it is missing. A
-# database from before routing gets placement estimates, for early views.
-regexp {^(\d+)_} $view_input -> stage
-set stage_spef $flow_out/[file rootname $view_input].spef
-if {$stage < 5} {
+# Take the finishing stage's SPEF, or extract one if it is missing or older
+# than the database, because a finishing run that failed after write_db
+# leaves the last run's SPEF behind. A database from before detailed routing
+# gets placement estimates, for early views.
+set stage_spef [file rootname $database].spef
+if {![regexp {^(5_route|6_final)} $view_input]} {
   estimate_parasitics -placement -spef_file $view_out/rpr.spef
-} elseif {[file exists $stage_spef]} {
+} elseif {[file exists $stage_spef] && [file mtime $stage_spef] >= [file mtime $database]} {
   file copy -force $stage_spef $view_out/rpr.spef
   read_spef $view_out/rpr.spef
 } else {
-  define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-  extract_parasitics
+  define_process_corner -ext_model_index 0 rcx_patterns
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $view_out/rpr.spef
   read_spef $view_out/rpr.spef
 }
@@ -65,6 +67,7 @@ set model_sdc $view_out/work/rpr_func_undriven.sdc
 set model_file [open $model_sdc w]
 puts $model_file [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell}] \n]
 close $model_file
+regexp {^(\d+)_} $view_input -> stage
 set ::clock_tree_built [expr {$stage >= 4}]
 read_sdc $model_sdc
 
