@@ -851,6 +851,12 @@ that ``signoff/rpr.toml`` names do not exist.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. It will be frozen after the first full pass from synthesis
-to a routed, signed-off database. Until then the figures above can change with each
-landing. At the freeze the outline joins the sign-off limits, and coverage joins CI.
+The RTL is frozen at commit 1f472f5, the last commit that changed ``rtl/`` or
+``design.json``. The flow runs from synthesis to the GDS on that RTL gave no report that
+called for an RTL change. From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test, and its commit message gives that reason.
+
+The outline is fixed with the RTL: a die of 224.37 x 149.58 um with the core inset by
+1.08 um on every side, which gave 52.0% utilization at the floorplan. ``signoff/rpr.toml``
+holds the die's width and height as goals, so a sign-off run fails if the outline moves.
+Coverage runs in CI (``make coverage``).

@@ -121,3 +121,14 @@ reason = "the clk side holds the counter snapshot from snap_ack until snap_req f
 
 [[macro]]
 name = "fakeram_256x64"
+
+# outline, fixed at the RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 224.36
+max = 224.38
+
+[[goal]]
+figure = "die_height_um"
+min = 149.57
+max = 149.59
