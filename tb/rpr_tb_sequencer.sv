@@ -14,6 +14,11 @@ module rpr_tb_sequencer;
   localparam int FLAT_AFFINE_COMMANDS = 32;
   localparam int FLAT_SMALL_COMMANDS = 60;
 
+  // The output stage holds six beats (five queued and one in the port register), and four strips of four rows
+  // fill the 16-row file.
+  localparam int OUTPUT_STAGE_BEATS = 6;
+  localparam int PRIMED_STRIPS = 4;
+
   int seed;
 
   // stimulus profiles
@@ -1107,6 +1112,75 @@ module rpr_tb_sequencer;
       rpr_tb.driver.send(entry, entry.data, 0);
     end
     rpr_tb.driver.wait_for_beats();
+    flat_primed_release();
+  endtask
+
+  // vertical extent of a chroma 2 x 2 block, in reference rows
+  function automatic int chroma_pair_rows(logic [127:0] data);
+    longint first;
+    longint second;
+    logic [31:0] cur_win;
+    logic [31:0] ref_win;
+    cur_win = register_model[ADDR_CUR_WIN];
+    ref_win = register_model[ADDR_REF_WIN + 4 * field_ref(data)];
+    first = reference_position(int'(data[25:13]), $signed(data[67:50]), field_ratio_y(data), $signed(cur_win[31:16]),
+                               $signed(ref_win[31:16]), 1, register_model[ADDR_CHROMA][1], 0);
+    second = reference_position(int'(data[25:13]), $signed(data[67:50]), field_ratio_y(data), $signed(cur_win[31:16]),
+                                $signed(ref_win[31:16]), 1, register_model[ADDR_CHROMA][1], 1);
+    return int'((second >>> 10) - (first >>> 10)) + 4;
+  endfunction
+
+  // primed strips behind a held pred_ready, the last one sent after a pause
+  task automatic flat_primed_release();
+    logic [127:0] data;
+    case_command_t entry;
+    int first_primed;
+    int first;
+    int last;
+    int cycles;
+    realtime released;
+    real rate;
+
+    info("flat: chroma 2 x 2 blocks behind a held pred_ready, then the primed strips timed");
+    profile_quiet();
+    fill_latency_min = 8;
+    fill_latency_max = 20;
+    pred_hold_low = 1;
+    first_primed = sent.size() + OUTPUT_STAGE_BEATS;
+    for (int i = 0; i < OUTPUT_STAGE_BEATS + PRIMED_STRIPS; i++) begin
+      // Send the last block after a pause, so that it reaches the strip port register while the vertical
+      // strip queue is already full.
+      if (i == OUTPUT_STAGE_BEATS + PRIMED_STRIPS - 1) begin
+        wait_cycles(300);
+      end
+
+      // draw until the strip needs exactly four rows
+      do begin
+        data = flat_command(1 + i % 2, 1, 1, 16384, 2048, random_mv(), random_mv(), 0, 0);
+      end while (chroma_pair_rows(data) != 4);
+      data[106] = 1'b0;
+      entry = flat_entry(data, i);
+      rpr_tb.driver.send(entry, entry.data, 0);
+    end
+    wait_cycles(300);
+    released = $realtime;
+    pred_hold_low = 0;
+    rpr_tb.driver.wait_for_beats();
+
+    first = sent[first_primed].first_time;
+    last = sent[sent.size() - 1].first_time;
+    if (first < 0 || last < 0) begin
+      fail("flat: the primed blocks returned no beats");
+      return;
+    end
+    cycles = cycles_between(beat_times[first], beat_times[last]);
+    rate = (cycles > 0) ? real'(4 * (last - first)) / real'(cycles) : 0.0;
+    info($sformatf("flat: %0d primed strips from %0d to %0d cycles after the release, %0.3f samples per cycle",
+                   PRIMED_STRIPS, cycles_between(released, beat_times[first]),
+                   cycles_between(released, beat_times[last]), rate));
+    if (rate < 2.0) begin
+      fail($sformatf("flat: primed strips after a held pred_ready gave %0.3f samples per cycle, below 2.0", rate));
+    end
   endtask
 
   initial begin
