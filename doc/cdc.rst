@@ -162,10 +162,15 @@ It falls once the reset has ended, 15 more cycles have passed, and ``clk`` sees 
 ``STATUS.MAIN_RESET``.
 
 The 15 cycles make the flag last until every request that ``pclk`` raised before it saw
-the flag has reached ``clk``. At the minimum reset length the flag is high for 23
-cycles, and ``pclk`` needs at most three of its edges, 15 ns, to see it, plus three
-``clk`` cycles for its last request to arrive. Waiting for both requests to be low then
-ensures that ``clk`` never answers a request from before the reset. Without the wait,
+the flag has reached ``clk``. The flag reaches the ``pclk`` logic through the two flops
+of ``rpr_sync``, and the first ``pclk`` edge after the rise can miss it. The
+synchronizer output is therefore high after the third ``pclk`` edge at the latest, and
+that edge, 15 ns after the rise, is the last one on which ``pclk`` can raise a request
+without having seen the flag. ``clk`` sees that request within three more ``clk``
+cycles, 18 ns after the rise. At the minimum reset length the flag is high for
+8 + 15 = 23 cycles, so 5 ns remain. ``pclk`` withdraws the request on its next edge,
+and the flag stays high until ``clk`` sees it low. Waiting for both requests to be low
+thus ensures that ``clk`` never answers a request from before the reset. Without the wait,
 ``pclk`` could have raised a load from ``need_cfg`` a cycle before it saw the flag, had
 it answered after the flag fell, and then taken a write without a load.
 
@@ -272,8 +277,9 @@ The arguments above rest on these figures, which hold with margin at 1.0 GHz and
      - Figure
    * - ``clk`` answers a withdrawn request within
      - 4 ``clk`` cycles, less than one ``pclk`` cycle
-   * - ``pclk`` sees the main reset flag and withdraws its requests within
-     - 4 ``pclk`` edges, 20 ns, plus 3 ``clk`` cycles for ``clk`` to see it
+   * - ``pclk`` raises its last request before it sees the main reset flag
+     - on the third ``pclk`` edge after the rise, 15 ns, and ``clk`` sees it 3 ``clk``
+       cycles later
    * - Main reset flag length at the minimum reset
      - 8 + 15 cycles, 23 ns, and until both requests are low
    * - APB reset length at the minimum
