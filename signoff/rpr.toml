@@ -122,6 +122,22 @@ reason = "the clk side holds the counter snapshot from snap_ack until snap_req f
 [[macro]]
 name = "fakeram_256x64"
 
+# reserved fields of the interface
+[[allow]]
+what = "constant_output"
+names = ["req_data[36]", "req_data[37]", "req_data[38]", "req_data[39]", "req_data[40]", "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]", "req_data[45]", "req_data[46]", "req_data[47]", "req_data[48]", "req_data[49]", "req_data[50]", "req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]", "req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]"]
+reason = "request bits 63:36 are reserved and driven to zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[109]", "cmd_data[110]", "cmd_data[111]", "cmd_data[112]", "cmd_data[113]", "cmd_data[114]", "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]", "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]"]
+reason = "command bits 127:109 are reserved and must be zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "the registers give every access the same response, whatever its protection type"
+
 # outline, fixed at the RTL freeze
 [[goal]]
 figure = "die_width_um"
