@@ -3,6 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_OUT ?= build/flow
 BACK_THREADS ?= 8
+ECO_THREADS ?= 8
+FINISH_INPUT ?= 5_route.odb
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 BACK_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_OUT) NUM_CORES=$(BACK_THREADS) \
@@ -11,10 +13,11 @@ BACK_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_OUT) NUM_CORES=$(BACK_THREADS)
   openroad -exit -no_init -no_splash -threads $(BACK_THREADS)
 BACK_COMMON = flow/cts_corners.tcl flow/cts_skew.tcl constraints/rpr_func.sdc
 
-.PHONY: cts route finish finish-image
+.PHONY: cts route eco finish finish-image
 
 cts: $(FLOW_OUT)/4_cts.odb
 route: $(FLOW_OUT)/5_route.odb
+eco: $(FLOW_OUT)/5_eco.odb
 finish: $(FLOW_OUT)/6_final.gds
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb flow/cts.tcl $(BACK_COMMON)
@@ -27,8 +30,15 @@ $(FLOW_OUT)/5_groute.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl $(BACK_COMMON)
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_groute.odb
 	ROUTE_STEP=detail $(BACK_RUN) -log $(FLOW_OUT)/logs/5_route.log flow/route.tcl
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_route.odb flow/finish.tcl $(BACK_COMMON)
-	$(BACK_RUN) -log $(FLOW_OUT)/logs/6_finish.log flow/finish.tcl
+# Give the ECO its own thread count, kept private so that the stages it
+# depends on do not inherit it.
+$(FLOW_OUT)/5_eco.odb: private BACK_THREADS = $(ECO_THREADS)
+$(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/5_route.odb flow/eco.tcl $(BACK_COMMON)
+	ECO_STEP=extract $(BACK_RUN) -log $(FLOW_OUT)/logs/5_eco_extract.log flow/eco.tcl
+	$(BACK_RUN) -log $(FLOW_OUT)/logs/5_eco.log flow/eco.tcl
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/$(FINISH_INPUT) flow/finish.tcl $(BACK_COMMON)
+	FINISH_INPUT=$(FINISH_INPUT) $(BACK_RUN) -log $(FLOW_OUT)/logs/6_finish.log flow/finish.tcl
 
 $(FLOW_OUT)/6_final.def: $(FLOW_OUT)/6_final.odb
 

@@ -1,6 +1,6 @@
 # Finishing
 
-set stage_input 5_route.odb
+set stage_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_route.odb"}]
 source flow/cts_corners.tcl
 source flow/cts_skew.tcl
 set ::clock_tree_built 1
