@@ -43,10 +43,14 @@ if {$route_step eq "global"} {
   exit
 }
 
-# detailed route
+# Route in detail. DROUTE_END_ITER can stop the router after its first
+# iterations, which leaves violations but gives a routed database to time
+# and check when a full run would not finish in the time at hand.
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+puts "Detailed routing with at most $end_iteration iterations"
 detailed_route \
   -output_drc $reports/5_route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $end_iteration \
   -verbose 1
 set drc_markers 0
 if {[file exists $reports/5_route_drc.rpt]} {
