@@ -844,9 +844,13 @@ Sign-off (``signoff run signoff/rpr.toml``) adds the bench on the netlists, cove
 mutants, equivalence, the clock-domain crossings, setup and hold in both modes at the
 slow and fast corners with extracted parasitics and 5% OCV, port budgets, slew,
 capacitance and fanout, routing, antennas, the power grid and static IR drop, DRC and
-LVS. None of these has been run yet, because the flow stops at placement. The clock
-tree, routing and finishing stages are not written, and the routed database and GDS
-that ``signoff/rpr.toml`` names do not exist.
+LVS. The checks that read only a netlist have run with the global route database
+standing in for the final one: the bench passes on the synthesized and the global route
+netlists, the two netlists are proved equal, the crossings and the structure pass, and
+the size is within its bar. The layout and timing checks have not run, because detailed
+routing has not converged and the final database that ``signoff/rpr.toml`` names does
+not exist. ``signoff/pending`` lists each of them, and ``runs/first_pass.rst`` gives
+the figures of the first pass.
 
 RTL freeze
 ----------

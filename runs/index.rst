@@ -90,3 +90,30 @@ A dash means that the stage did not measure the figure.
      - 
      - 
      - ``cts_groute.rst``
+   * - first pass from an empty build, clock tree
+     - clock tree
+     - 26.2
+     - 0
+     - -2.9
+     - 
+     - 
+     - 19,889
+     - ``first_pass.rst``
+   * - first pass, global route with repair
+     - global route
+     - 6.4
+     - 0
+     - -3.8
+     - 0
+     - 
+     - 19,949
+     - ``first_pass.rst``
+   * - first pass, detailed route, 0th iteration
+     - detailed route (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 39,507
+     - 
+     - ``first_pass.rst``

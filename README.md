@@ -10,32 +10,38 @@ loop-filter bus of a neighbouring block that crosses it through two register sta
 
 ![Placed layout: banks dark grey, window manager red, command unit orange, horizontal filter green, row file purple, vertical filter blue](runs/place_layout.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow through placement
-are complete, the clock tree and global route stages have run, and detailed routing
-has not finished. No full run of the sign-off command has been made yet. The bench, mutant and coverage figures below were
-measured at commit 1f472f5 and the placement figures at commit a6221f5; the RTL is the
-same in both.
+The design is **not signed off**. The RTL is frozen at commit 1f472f5. The flow has
+run from an empty `build/` through synthesis, scan, placement, clock trees and global
+route, but detailed routing has not converged, so there is no GDS and no full run of
+the sign-off command yet. `signoff/pending` lists every check that a full run would
+fail today, with its figure. The flow figures below come from that first pass
+(`runs/first_pass.rst`), the bench figures from `signoff --only` runs at commit 3ab8ecc
+on the same RTL.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +93.9 ps after placement (ideal clocks); -3.1 ps after clock tree and global route with repair (estimated parasitics) | `runs/place_first.rst`, `runs/cts_groute.rst` |
-| Hold at FF | >= 0 | +2.6 ps after global route and repair (estimated parasitics), 8,732 hold cells | `runs/cts_groute.rst` |
-| Port register skew | within 50 ps of the mean | 56.2 ps worst on clk at SS | `runs/cts_groute.rst` |
+| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +93.9 ps after placement (ideal clocks); +6.4 ps after global route with repair (estimated parasitics) | `runs/first_pass.rst` |
+| Hold at FF | >= 0 | -3.8 ps on one endpoint after global route and repair (estimated parasitics), 8,803 hold cells | `runs/first_pass.rst` |
+| Port register skew | within 50 ps of the mean | 50.3 ps worst on clk at SS after global route, 5 registers over | `runs/first_pass.rst` |
 | APB clock | 200 MHz | met in the same runs | as above |
-| 16 x 16 luma block, resident | <= 240 cycles | 213 cycles | bench run `test=workload` under `signoff --only design,bench` |
+| Routing | no overflow, no violation | overflow 0; 39,507 router violations after the 0th iteration | `runs/first_pass.rst` |
+| 16 x 16 luma block, resident | <= 240 cycles | 213 cycles | bench run `test=workload` under `signoff --only lock,design,bench` |
 | Primed strip throughput | >= 2.0 samples per cycle | 2.000 (lowest of vertical ratios 1, 1/2, 1/8) | same |
-| Bench | every run passes | 16 of 16 items | `signoff --only design,bench` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants` |
+| Bench | every run passes | 16 of 16 items | `signoff --only lock,design,bench` |
+| Bench on netlists | every run passes | 24 of 24 on the synthesized and the global route netlists | `signoff --only gatesim`, global route database as the final one |
+| Equivalence | proved | synthesized and global route netlists equal; RTL matched, 224 of 46,249 points by random cycles | `signoff --only equiv,rtl`, same |
+| Crossings | every crossing listed | 6 of 6 items | `signoff --only crossings` on the placed netlist |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | 99.72% lines, 99.57% branches | `signoff --only coverage` |
-| Cell count | about 50,000 placed | 84,105 synthesized, 88,698 placed | `runs/synth_first.rst`, `runs/place_first.rst` |
-| Outline | 3:2 from 52% starting utilization | die 224.37 x 149.58 um, 52.0% | floorplan stage |
+| Cell count | about 50,000 placed | 84,097 synthesized, 88,698 placed | `signoff --only size`, `runs/place_first.rst` |
+| Outline | 3:2 from 52% starting utilization | die 224.37 x 149.58 um, core inset 1.08 um, 52.0% | floorplan stage |
 | Row file region | <= 12% of the core, next to the vertical filter | 7.05%, every cell inside | `runs/region_fence.rst` (`make region`) |
 | SLVT share | <= 35% of cells | 22.81% | `make vt` on the placed database |
-| Scan | 16 chains, 15 on clk and 1 on pclk | 15 x 950 and 649 flops, shifted | `make scan-sim` |
+| Scan | 16 chains, 15 on clk and 1 on pclk | 15 x 950 and 649 flops, shifted | `make scan-sim` on the placed database |
 | Early sign-off | constraints and taps | SIGNOFF PARTIAL, 5 of 5 groups pass | `make early` |
-| Static IR drop | <= 3% per rail | not run | |
+| Static IR drop, power | <= 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
 The cell count is above the plan's figure because the window's residency tags and
@@ -45,16 +51,17 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 
 ## What is open
 
-- Detailed routing, fill, GDS and the full sign-off run in both modes and at every
-  corner have not been completed. No hand-off view (GDS, LEF, Liberty, SPEF, final
-  netlist) exists yet.
-- One mutant (a stuck `vs_valid` in the command unit's output-free term) survives; no
-  port behaviour that it changes has been found.
-- Two branches (`rpr_cmd.sv` strip count of 12 or more, `rpr_vfilter.sv` single-row
-  strips) are not reached by the bench.
+- Detailed routing does not converge in the time of one run: 39,507 violations after
+  the 0th iteration, which alone takes 45 to 60 minutes. The APB corner at the south
+  edge is packed to 84-93% with `u_apb_regs`, `u_cfg_shadow` and about 2,600 hold cells,
+  and is the first suspect (`runs/first_pass.rst`). Fill, GDS, extraction, the hand-off
+  views (`make views`), the ECO stage (`make eco`) and the full sign-off run wait on it.
+- Port-register skew is 0.3 ps over the bar at global route.
+- The two uncovered branches cannot be reached by a legal command at `LANES` = 2
+  (`tb/README.rst`).
 - Timing that involves the SRAM banks rests on a typical-only Liberty with a 10% derate,
   so those figures are estimates.
-- The RTL is not frozen.
+- The design is flat, so there is no flat timing across a hierarchy to run.
 
 ## Using the repository
 
@@ -64,10 +71,12 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 | `make bench` | `signoff run signoff/rpr.toml --only lock,design,bench` |
 | `make sim` | the bench in Verilator without the sign-off command |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
-| `make cts route finish` | clock tree, routing and finishing stages |
+| `make cts route finish` | clock tree, routing and finishing stages (`DROUTE_END_ITER` limits the detailed route) |
+| `make eco` | timing ECO on the routed database; `make finish FINISH_INPUT=5_eco.odb` finishes from it |
+| `make views` | hand-off views: LEF, Liberty at SS and FF, netlists, SPEF, SDC and GDS |
 | `make model` | the Murphi models of the window protocol (needs the `rumur` package) |
 | `make cases` | regenerate the test cases from the reference model |
-| `make signoff` | the full sign-off run |
+| `make signoff` | every stage to the GDS, then `signoff run signoff/rpr.toml --record` and the own checks (scan shift, four-state run, region, SLVT share, floorplan and scan) |
 
 The tools needed are OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys
 with its slang front end, Verilator, Icarus Verilog, Python 3 with NumPy, KLayout, and
