@@ -14,6 +14,13 @@ view.set_config("text-visible", "false")
 index = view.load_layout(gds_file, False)
 print(f"Read {gds_file}")
 view.clear_layers()
+# Put the cell outlines first, so that they are drawn under the metals.
+outline = lay.LayerPropertiesNode()
+outline.source = f"100/0@{index + 1}"
+outline.fill_color = 0xC0C0C0
+outline.frame_color = 0xC0C0C0
+outline.dither_pattern = 1
+view.insert_layer(view.end_layers(), outline)
 for number, colour in colours.items():
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0@{index + 1}"
@@ -21,12 +28,6 @@ for number, colour in colours.items():
     properties.frame_color = colour
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
-outline = lay.LayerPropertiesNode()
-outline.source = f"100/0@{index + 1}"
-outline.fill_color = 0xC0C0C0
-outline.frame_color = 0xC0C0C0
-outline.dither_pattern = 1
-view.insert_layer(view.end_layers(), outline)
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, 900, 600)

@@ -125,7 +125,85 @@ to the APB registers that they feed. The channels between the bank pairs are 10 
 wide and carry the 141 pins of each of two banks on M4, with the cells that drive them
 at 47% to 59%.
 
-The detailed router's report (``build/flow/reports/5_route_drc.rpt``) will tell where
-the violations lie. If they gather in the APB corner, the next floorplan gives the APB
-registers and their hold cells a region of their own with room to spread, away from
-the command and fill pins. The bank channels are the second candidate.
+Routed database
+---------------
+
+The second run wrote ``5_route.odb`` after 8,360 s with 7,060 violations left, and no
+antenna violation (the kit's LEF has no antenna rules)::
+
+   [INFO DRT-0199]   Number of violations = 39507.
+   [INFO DRT-0199]   Number of violations = 7060.
+   Router DRC markers: 7060
+   Antenna violations: 0
+
+Most of the markers are end-of-line and spacing rules on M2 to M4, where cells' pins
+are reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - M2
+     - M3
+     - M4
+   * - end-of-line keep-out
+     - 2,172
+     - 368
+     - 460
+   * - end-of-line spacing
+     - 460
+     - 98
+     - 103
+   * - metal spacing
+     - 167
+     - 862
+     - 207
+   * - short
+     - 356
+     - 178
+     - 132
+   * - recheck
+     - 531
+     - 391
+     - 62
+
+The other 569 are on M1, M5 and the cut layers. Counted in windows of 22.4 x 15 um,
+the APB corner (x 179 to 202 um, y 0 to 15 um) holds 802, the most of any window, and
+its two neighbours 193 and 168. A band just north of the banks (x 67 to 135 um,
+y 105 to 120 um) holds another 993. The router's report is
+``build/flow/reports/5_route_drc.rpt``.
+
+Finishing and timing
+--------------------
+
+``flow/finish.tcl`` first stopped at ``filler_placement`` with ``[ERROR DPL-0050] No
+fillers found for RVTN``, because it offered only the LVT fillers and the rows hold
+cells of all three flavours. It now offers the fillers of each flavour, and the stage
+wrote ``6_final.odb``, the DEF, the GDS and the SPEF in 434 s. Its own report, with the
+extracted SPEF read at both corners::
+
+   6_final ss setup: worst slack -32.1 ps, total negative slack -169.1 ps
+   6_final ff hold: worst slack -11.9 ps, total negative slack -56.3 ps
+
+The sign-off command's slack and electrical checks, run on ``5_route.odb`` with its
+own extraction (``--only slack,clocks,electrical``), agree::
+
+   fail setup/func/SS: -0.032086 ns (at least 0), u_window/u_request/fill_ptr[1]$_SDFFE_PP0P_/QN
+        to u_window/u_banks/g_bank[0].u_addr_gate/u_icg/ENA; 15 of 30543 endpoints miss
+   fail hold/func/FF: -0.011935 ns (at least 0), u_window/u_lookup/u_queue/write_ptr$_SDFFE_PP0P_/QN
+        to u_window/u_banks/seg_data[181]$_DFF_P_/SI; 18 of 29986 endpoints miss
+   fail slew/func/SS: 97 pins over; worst u_window/u_banks/g_bank[3].wdata[33]$_DFF_P_/D 0.4141 ns (at most 0.32)
+
+These figures come from a database with 7,060 router violations, whose detours and
+shorts change the wires, so they are not sign-off figures. The clocks check had not
+finished when this record was written. The picture ``6_final_layout.png`` is the GDS of
+this pass, with M2 to M7 over the cell outlines.
+
+Next step
+---------
+
+The APB corner is confirmed as the worst place. The next floorplan gives the APB
+registers, the configuration shadow and their hold cells a region of their own with
+room to spread, away from the command and fill pins, and limits the placement density
+north of the banks. These changes are judged at global route by the density map and at
+the router's 0th iteration by the count of markers, before a full detailed route.

@@ -117,3 +117,21 @@ A dash means that the stage did not measure the figure.
      - 39,507
      - 
      - ``first_pass.rst``
+   * - first pass, detailed route, 0th and 1st iterations
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 7,060
+     - 
+     - ``first_pass.rst``
+   * - first pass, finishing on the two-iteration route
+     - GDS (not clean)
+     - -32.1
+     - -169.1
+     - -11.9
+     - 0
+     - 7,060
+     - 19,949
+     - ``first_pass.rst``

@@ -8,12 +8,13 @@ size from the current picture. It is one flat ASAP7 block at 1.0 GHz with eight
 256 x 64 SRAM banks, an APB4 register port on its own 200 MHz clock, and a 528-bit
 loop-filter bus of a neighbouring block that crosses it through two register stages.
 
-![Placed layout: banks dark grey, window manager red, command unit orange, horizontal filter green, row file purple, vertical filter blue](runs/place_layout.png)
+![Routed layout of the first pass, M2 to M7 over the cell outlines; the eight banks lie in the middle row](runs/6_final_layout.png)
 
 The design is **not signed off**. The RTL is frozen at commit 1f472f5. The flow has
 run from an empty `build/` through synthesis, scan, placement, clock trees and global
-route, but detailed routing has not converged, so there is no GDS and no full run of
-the sign-off command yet. `signoff/pending` lists every check that a full run would
+route to a GDS, but detailed routing has not converged: the first pass stopped the
+router after two iterations with 7,060 violations, so the GDS is not clean and there is
+no full run of the sign-off command yet. `signoff/pending` lists every check that a full run would
 fail today, with its figure. The flow figures below come from that first pass
 (`runs/first_pass.rst`), the bench figures from `signoff --only` runs at commit 3ab8ecc
 on the same RTL.
@@ -22,11 +23,12 @@ on the same RTL.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +93.9 ps after placement (ideal clocks); +6.4 ps after global route with repair (estimated parasitics) | `runs/first_pass.rst` |
-| Hold at FF | >= 0 | -3.8 ps on one endpoint after global route and repair (estimated parasitics), 8,803 hold cells | `runs/first_pass.rst` |
+| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +6.4 ps after global route with repair (estimated parasitics); -32.1 ps, 15 endpoints, on the routed database with 7,060 router violations (extracted) | `runs/first_pass.rst` |
+| Hold at FF | >= 0 | -11.9 ps, 18 endpoints, on the same routed database; 8,803 hold cells (clk 5,868, pclk 2,264, both 671) | `runs/first_pass.rst` |
 | Port register skew | within 50 ps of the mean | 50.3 ps worst on clk at SS after global route, 5 registers over | `runs/first_pass.rst` |
 | APB clock | 200 MHz | met in the same runs | as above |
-| Routing | no overflow, no violation | overflow 0; 39,507 router violations after the 0th iteration | `runs/first_pass.rst` |
+| Routing | no overflow, no violation | overflow 0; 7,060 router violations after two iterations | `runs/first_pass.rst` |
+| Slew | <= 320 ps | 97 pins over at SS, worst 414 ps, same database | `signoff --only electrical` on `5_route.odb` |
 | 16 x 16 luma block, resident | <= 240 cycles | 213 cycles | bench run `test=workload` under `signoff --only lock,design,bench` |
 | Primed strip throughput | >= 2.0 samples per cycle | 2.000 (lowest of vertical ratios 1, 1/2, 1/8) | same |
 | Bench | every run passes | 16 of 16 items | `signoff --only lock,design,bench` |
@@ -52,10 +54,11 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 ## What is open
 
 - Detailed routing does not converge in the time of one run: 39,507 violations after
-  the 0th iteration, which alone takes 45 to 60 minutes. The APB corner at the south
+  the 0th iteration and 7,060 after the 1st, which take about 45 and 80 minutes. The APB corner at the south
   edge is packed to 84-93% with `u_apb_regs`, `u_cfg_shadow` and about 2,600 hold cells,
-  and is the first suspect (`runs/first_pass.rst`). Fill, GDS, extraction, the hand-off
-  views (`make views`), the ECO stage (`make eco`) and the full sign-off run wait on it.
+  and is the first suspect (`runs/first_pass.rst`). The GDS of the first pass carries those
+  violations. The hand-off views (`make views`), the ECO stage (`make eco`), DRC, LVS,
+  power, IR drop and the full sign-off run wait on a clean route.
 - Port-register skew is 0.3 ps over the bar at global route.
 - The two uncovered branches cannot be reached by a legal command at `LANES` = 2
   (`tb/README.rst`).
