@@ -158,41 +158,12 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Repair hold at both corners, with the HB delay cells freed for this step
 # only, because the resizer would take them for plain buffers elsewhere.
-set before [dict create]
-foreach cell [get_cells -hierarchical *] {
-  dict set before [get_full_name $cell] 1
-}
+set before [cell_names]
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $delay_cells
-
-# Count the hold cells by the clock of the registers they feed.
-set domain_of [dict create]
-foreach clock {clk pclk} {
-  foreach cell [all_registers -clock $clock -cells] {
-    dict lappend domain_of [get_full_name $cell] $clock
-  }
-}
-set hold_count [dict create clk 0 pclk 0 both 0]
-set hold_masters [dict create]
-foreach cell [get_cells -hierarchical *] {
-  if {[dict exists $before [get_full_name $cell]]} {
-    continue
-  }
-  dict incr hold_masters [get_property $cell ref_name]
-  set clocks {}
-  foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
-    set name [get_full_name [get_cells -of_objects $pin]]
-    if {[dict exists $domain_of $name]} {
-      lappend clocks {*}[dict get $domain_of $name]
-    }
-  }
-  set clocks [lsort -unique $clocks]
-  dict incr hold_count [expr {[llength $clocks] == 1 ? $clocks : "both"}]
-}
-puts "Hold cells by domain: $hold_count"
-puts "Hold cells by master: $hold_masters"
+count_hold_cells $before
 
 # legalize
 join_fence

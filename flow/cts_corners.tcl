@@ -40,23 +40,76 @@ proc read_constraints {} {
 }
 
 # Put new cells that landed in the row file fence into its group, so that
-# legalization leaves them there.
+# legalization leaves them there, as long as the group's cells fill at most
+# 90% of the fence. Cells of u_rowfile always join. The others join only if
+# they share a net with a cell of the group, the deepest inside first; the rest are
+# not members, and legalization moves them out of the fence. With every new
+# cell joined, the fence filled up after the clock tree's hold repair of a
+# routability-driven placement, and legalization failed (DPL-0036) on two
+# clock cells.
 proc join_fence {} {
   set region [$::block findRegion rowfile_fence]
   set fence [lindex [$region getBoundaries] 0]
   set group [lindex [$region getGroups] 0]
+  set dbu [$::block getDbUnitsPerMicron]
+  set fence_area [expr {double([$fence dx]) * [$fence dy]}]
+  set used 0.0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set candidates {}
   set joined 0
   foreach inst [$::block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} {
       continue
     }
-    lassign [$inst getLocation] x y
-    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[string match "u_rowfile/*" [$inst getName]]} {
       $group addInst $inst
+      set used [expr {$used + $area}]
       incr joined
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < [$fence xMin] || $x >= [$fence xMax] || $y < [$fence yMin] || $y >= [$fence yMax]} {
+      continue
+    }
+    set linked 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[[$other getInst] getGroup] eq $group} {
+          set linked 1
+          break
+        }
+      }
+      if {$linked} {
+        break
+      }
+    }
+    if {$linked} {
+      set depth [expr {min($x - [$fence xMin], [$fence xMax] - $x, $y - [$fence yMin], [$fence yMax] - $y)}]
+      lappend candidates [list $depth $area $inst]
     }
   }
-  puts "Added $joined new cells to the row file fence"
+  set left_out 0
+  foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+    lassign $candidate depth area inst
+    if {$used + $area <= 0.9 * $fence_area} {
+      $group addInst $inst
+      set used [expr {$used + $area}]
+      incr joined
+    } else {
+      incr left_out
+    }
+  }
+  puts [format "Added %d new cells to the row file fence, left %d out, fence %.1f%% full" \
+          $joined $left_out [expr {100.0 * $used / $fence_area}]]
 }
 
 # Print the stage's wall time.
@@ -84,4 +137,43 @@ proc report_corners {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_design_area
   unset_case_analysis [get_ports scan_en]
+}
+
+# Return the names of every cell, to tell the cells that a step adds.
+proc cell_names {} {
+  set names [dict create]
+  foreach cell [get_cells -hierarchical *] {
+    dict set names [get_full_name $cell] 1
+  }
+  return $names
+}
+
+# Count the cells added since cell_names gave the names before, by the clock
+# of the registers that they feed, and by master.
+proc count_hold_cells {before} {
+  set domain_of [dict create]
+  foreach clock {clk pclk} {
+    foreach cell [all_registers -clock $clock -cells] {
+      dict lappend domain_of [get_full_name $cell] $clock
+    }
+  }
+  set hold_count [dict create clk 0 pclk 0 both 0 none 0]
+  set hold_masters [dict create]
+  foreach cell [get_cells -hierarchical *] {
+    if {[dict exists $before [get_full_name $cell]]} {
+      continue
+    }
+    dict incr hold_masters [get_property $cell ref_name]
+    set clocks {}
+    foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $domain_of $name]} {
+        lappend clocks {*}[dict get $domain_of $name]
+      }
+    }
+    set clocks [lsort -unique $clocks]
+    dict incr hold_count [expr {[llength $clocks] == 0 ? "none" : [llength $clocks] == 1 ? $clocks : "both"}]
+  }
+  puts "Hold cells by domain: $hold_count"
+  puts "Hold cells by master: $hold_masters"
 }

@@ -44,6 +44,10 @@ FORCE:
 $(STAMPS)/synth.sha: FORCE
 	@scripts/stamp.sh $@ $(FLOW_RTL) design.json flow/config.mk flow/flow.mk constraints/rpr_func.sdc
 
+# Placement reads both corners through the clock tree stage's setup.
+$(STAMPS)/place.sha: FORCE
+	@scripts/stamp.sh $@ flow/place.tcl flow/config.mk flow/cts_corners.tcl $(FLOW_COMMON)
+
 $(STAMPS)/%.sha: FORCE
 	@scripts/stamp.sh $@ flow/$*.tcl flow/config.mk $(FLOW_COMMON)
 

@@ -1,9 +1,8 @@
 # Placement
 
 set stage_input 3_scan.odb
-source flow/load.tcl
-set reports $flow_out/reports
-set dbu [$block getDbUnitsPerMicron]
+source flow/cts_corners.tcl
+read_constraints
 
 # Stop on an unconstrained endpoint or any other gap in the constraints.
 if {![check_setup -verbose]} {
@@ -39,14 +38,44 @@ puts "[llength $banks] banks are legal"
 remove_buffers
 buffer_ports
 
-# place
-global_placement -timing_driven -density 0.6 -skip_initial_place
+# Repair hold on pclk with ideal clocks at both corners on the scan stage's
+# rough placement, before the placer spreads the cells. On pclk the 150 ps
+# hold uncertainty, not the tree, sets most of the delay, and the first pass
+# added over 2,600 hold cells after the tree to an APB corner that the placer
+# had already packed to 60%, which took it to 84-93% and left the router 802
+# violations there. Placed now, the hold cells count in the spreading. Hold
+# on clk depends on the tree (the bank clocks run a stage early, and port
+# budgets follow the registers' mean arrival), so clk is taken out of this
+# step by a negative hold uncertainty, and the clock tree stage repairs it.
+set before_hold [cell_names]
+set_clock_uncertainty -hold -1000 [get_clocks clk]
+estimate_parasitics -placement
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0
+set_dont_use $delay_cells
+count_hold_cells $before_hold
+read_constraints
+
+# Keep the hold cells through global placement, whose timing-driven repair
+# removes buffers and buffers again: without this, 52 of the 2,418 hold cells
+# were left after it. They are freed again after legalization.
+set hold_cells [lmap cell [get_cells -hierarchical *] {
+  expr {[dict exists $before_hold [get_full_name $cell]] ? [continue] : $cell}
+}]
+set_dont_touch $hold_cells
+
+# Place for timing and for routability. The routability mode inflates cells
+# where the estimated wire density is high. The global router's congestion
+# estimate (-routability_use_grt) was tried in its place and stopped the tool
+# with a floating-point exception after 972 s, so the default estimate is used.
+global_placement -timing_driven -routability_driven -density 0.6 -skip_initial_place
 estimate_parasitics -placement
 
 # Give every tie load its own tie cell, because some constant nets reach
 # hundreds of pins.
-repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
-repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 estimate_parasitics -placement
 
 # repair
@@ -77,6 +106,14 @@ puts "Added $joined repair cells to the row file fence"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+unset_dont_touch $hold_cells
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    incr kept
+  }
+}
+puts "$kept HB delay cells after legalization, [llength $hold_cells] cells from the early hold repair"
 
 # Stop on a supply pin that is on no supply net.
 global_connect
@@ -107,6 +144,7 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 1
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/3_place_paths.txt
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
 puts "The 20 worst paths are in $reports/3_place_paths.txt"
+report_corners 3_place
 
 # Write the database.
 write_db $flow_out/3_place.odb
