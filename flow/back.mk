@@ -11,7 +11,7 @@ BACK_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_OUT) NUM_CORES=$(BACK_THREADS)
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   /usr/bin/time -f '%C: %e s elapsed, %M kB peak' \
   openroad -exit -no_init -no_splash -threads $(BACK_THREADS)
-BACK_COMMON = flow/cts_corners.tcl flow/cts_skew.tcl constraints/rpr_func.sdc
+BACK_COMMON = flow/cts_corners.tcl flow/cts_skew.tcl flow/routing_layers.tcl constraints/rpr_func.sdc
 
 .PHONY: cts route eco finish finish-image
 

@@ -165,9 +165,12 @@ repair_timing -hold -hold_margin 5
 set_dont_use $delay_cells
 count_hold_cells $before
 
-# legalize
+# Legalize, and keep the database for diagnosis if that fails.
 join_fence
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  write_db $flow_out/4_cts_failed.odb
+  error $message
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -41,24 +41,29 @@ proc read_constraints {} {
 
 # Put new cells that landed in the row file fence into its group, so that
 # legalization leaves them there, as long as the group's cells fill at most
-# 90% of the fence. Cells of u_rowfile always join. The others join only if
-# they share a net with a cell of the group, the deepest inside first; the rest are
-# not members, and legalization moves them out of the fence. With every new
-# cell joined, the fence filled up after the clock tree's hold repair of a
-# routability-driven placement, and legalization failed (DPL-0036) on two
-# clock cells.
+# 90% of the fence. Cells of u_rowfile always join. Of the other cells inside
+# the fence, those linked to the group through nets of cells inside it join
+# first, the deepest first, and then the rest. Linking goes in rounds, because
+# the inner levels of a slot clock tree share nets only with other new
+# buffers. A cell that does not join is moved out of the fence, which fails
+# (DPL-0036) when it lies deeper than the legalizer's displacement limit.
+# A cell that the tree builder put beyond the core's edge counts from the
+# nearest core site, because some of the slot trees' buffers and loads lay
+# above the fence, which runs along the core's north edge.
 proc join_fence {} {
   set region [$::block findRegion rowfile_fence]
   set fence [lindex [$region getBoundaries] 0]
   set group [lindex [$region getGroups] 0]
-  set dbu [$::block getDbUnitsPerMicron]
-  set fence_area [expr {double([$fence dx]) * [$fence dy]}]
+  set fence_area [expr {double([$fence getDX]) * [$fence getDY]}]
+  set core [$::block getCoreArea]
   set used 0.0
   foreach inst [$group getInsts] {
     set master [$inst getMaster]
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
-  set candidates {}
+
+  # collect the new cells inside the fence
+  set inside [dict create]
   set joined 0
   foreach inst [$::block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} {
@@ -73,33 +78,53 @@ proc join_fence {} {
       continue
     }
     lassign [$inst getLocation] x y
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
     if {$x < [$fence xMin] || $x >= [$fence xMax] || $y < [$fence yMin] || $y >= [$fence yMax]} {
       continue
     }
-    set linked 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    set depth [expr {min($x - [$fence xMin], [$fence xMax] - $x, $y - [$fence yMin], [$fence yMax] - $y)}]
+    dict set inside $inst [list $depth $area]
+  }
+
+  # link them to the group through their nets, in rounds
+  set linked [dict create]
+  set growing 1
+  while {$growing} {
+    set growing 0
+    dict for {inst figures} $inside {
+      if {[dict exists $linked $inst]} {
         continue
       }
-      foreach other [$net getITerms] {
-        if {[[$other getInst] getGroup] eq $group} {
-          set linked 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {[$other_inst getGroup] eq $group || [dict exists $linked $other_inst]} {
+            dict set linked $inst 1
+            set growing 1
+            break
+          }
+        }
+        if {[dict exists $linked $inst]} {
           break
         }
       }
-      if {$linked} {
-        break
-      }
-    }
-    if {$linked} {
-      set depth [expr {min($x - [$fence xMin], [$fence xMax] - $x, $y - [$fence yMin], [$fence yMax] - $y)}]
-      lappend candidates [list $depth $area $inst]
     }
   }
+
+  # join the linked cells, then the rest, each the deepest first
+  set ranked {}
+  dict for {inst figures} $inside {
+    lassign $figures depth area
+    lappend ranked [list [expr {[dict exists $linked $inst] ? 0 : 1}] $depth $area $inst]
+  }
   set left_out 0
-  foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
-    lassign $candidate depth area inst
+  foreach candidate [lsort -integer -index 0 [lsort -integer -decreasing -index 1 $ranked]] {
+    lassign $candidate unlinked depth area inst
     if {$used + $area <= 0.9 * $fence_area} {
       $group addInst $inst
       set used [expr {$used + $area}]
@@ -108,6 +133,7 @@ proc join_fence {} {
       incr left_out
     }
   }
+  puts "[dict size $linked] of [dict size $inside] new cells inside the row file fence are linked to it"
   puts [format "Added %d new cells to the row file fence, left %d out, fence %.1f%% full" \
           $joined $left_out [expr {100.0 * $used / $fence_area}]]
 }

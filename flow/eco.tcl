@@ -77,9 +77,7 @@ proc pin_nets {inst} {
   }
 }
 
-# Route signals and clocks on the same layers as the routing stage.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/routing_layers.tcl
 
 # Estimate from the stored guides first, so that the resizer reroutes each
 # net that it changes. Without this, repair_timing on a routed database
