@@ -11,7 +11,7 @@ BACK_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_OUT) NUM_CORES=$(BACK_THREADS)
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   /usr/bin/time -f '%C: %e s elapsed, %M kB peak' \
   openroad -exit -no_init -no_splash -threads $(BACK_THREADS)
-BACK_COMMON = flow/cts_corners.tcl flow/cts_skew.tcl flow/routing_layers.tcl constraints/rpr_func.sdc
+BACK_COMMON = flow/cts_corners.tcl flow/cts_skew.tcl constraints/rpr_func.sdc
 
 .PHONY: cts route eco finish finish-image
 
@@ -24,7 +24,7 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb flow/cts.tcl $(BACK_COMMON)
 	mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
 	$(BACK_RUN) -log $(FLOW_OUT)/logs/4_cts.log flow/cts.tcl
 
-$(FLOW_OUT)/5_groute.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl $(BACK_COMMON)
+$(FLOW_OUT)/5_groute.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl flow/routing_layers.tcl $(BACK_COMMON)
 	ROUTE_STEP=global $(BACK_RUN) -log $(FLOW_OUT)/logs/5_groute.log flow/route.tcl
 
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_groute.odb
@@ -33,7 +33,7 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_groute.odb
 # Give the ECO its own thread count, kept private so that the stages it
 # depends on do not inherit it.
 $(FLOW_OUT)/5_eco.odb: private BACK_THREADS = $(ECO_THREADS)
-$(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/5_route.odb flow/eco.tcl $(BACK_COMMON)
+$(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/5_route.odb flow/eco.tcl flow/routing_layers.tcl $(BACK_COMMON)
 	ECO_STEP=extract $(BACK_RUN) -log $(FLOW_OUT)/logs/5_eco_extract.log flow/eco.tcl
 	$(BACK_RUN) -log $(FLOW_OUT)/logs/5_eco.log flow/eco.tcl
 

@@ -136,6 +136,21 @@ proc join_fence {} {
   puts "[dict size $linked] of [dict size $inside] new cells inside the row file fence are linked to it"
   puts [format "Added %d new cells to the row file fence, left %d out, fence %.1f%% full" \
           $joined $left_out [expr {100.0 * $used / $fence_area}]]
+  pad_cells
+}
+
+# Keep one free site on each side of every cell outside the row file fence
+# during legalization, so that the M1 pins of neighbouring cells are not
+# reached through the same M2 tracks. The first routed pass left most of its
+# 7,060 violations as end-of-line and spacing markers on M2 to M4 at cell
+# pins. The fence's group fills up to 90% of the fence, so its cells stay
+# unpadded.
+proc pad_cells {} {
+  set_placement_padding -global -left 1 -right 1
+  set group [lindex [[$::block findRegion rowfile_fence] getGroups] 0]
+  foreach inst [$group getInsts] {
+    dpl::set_padding_inst $inst 0 0
+  }
 }
 
 # Print the stage's wall time.

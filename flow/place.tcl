@@ -69,7 +69,9 @@ set_dont_touch $hold_cells
 # where the estimated wire density is high. The global router's congestion
 # estimate (-routability_use_grt) was tried in its place and stopped the tool
 # with a floating-point exception after 972 s, so the default estimate is used.
-global_placement -timing_driven -routability_driven -density 0.6 -skip_initial_place
+# The placer pads each cell by the site on each side that legalization keeps
+# free (pad_cells), and its target density rises from 0.6 to 0.7 with that.
+global_placement -timing_driven -routability_driven -density 0.7 -pad_left 1 -pad_right 1 -skip_initial_place
 estimate_parasitics -placement
 
 # Give every tie load its own tie cell, because some constant nets reach
@@ -101,6 +103,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Added $joined repair cells to the row file fence"
+pad_cells
 
 # legalize
 detailed_placement

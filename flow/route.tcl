@@ -12,7 +12,11 @@ source flow/routing_layers.tcl
 if {$route_step eq "global"} {
   # global route
   pin_access
-  global_route -congestion_iterations 30 -congestion_report_file $reports/5_groute_congestion.rpt -verbose
+  # Route with the overflow that remains after ten extra rounds, and print it.
+  # On this placement, 30 rounds left 6 overflowed edges on M3, M4, M6 and M7
+  # and took 30 minutes, so the detailed router is left to clear the rest.
+  global_route -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $reports/5_groute_congestion.rpt -verbose
   estimate_parasitics -global_routing
   report_port_skew $reports/5_groute_skew.txt
   report_corners 5_groute
