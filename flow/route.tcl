@@ -12,31 +12,39 @@ source flow/routing_layers.tcl
 if {$route_step eq "global"} {
   # global route
   pin_access
-  # Route with the overflow that remains after ten extra rounds, and print it.
-  # On this placement, 30 rounds left 6 overflowed edges on M3, M4, M6 and M7
-  # and took 30 minutes, so the detailed router is left to clear the rest.
-  global_route -congestion_iterations 10 -allow_congestion \
+  # Route with the overflow that remains after two extra rounds. On this
+  # placement, 30 rounds left 6 overflowed edges on M3, M4, M6 and M7 after 30
+  # minutes, and rounds of ten went on taking clock nets off their
+  # non-default rule for another 25 minutes, so the detailed router is left
+  # to clear the rest.
+  global_route -congestion_iterations 2 -allow_congestion \
     -congestion_report_file $reports/5_groute_congestion.rpt -verbose
   estimate_parasitics -global_routing
   report_port_skew $reports/5_groute_skew.txt
   report_corners 5_groute
 
-  # Repair what the routed wires moved: slew and load, then setup, then
-  # hold at both corners with the HB delay cells freed again.
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 3
-  set_dont_use $delay_cells
-  join_fence
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/5_groute_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_port_skew $reports/5_groute_skew_repaired.txt
-  report_corners 5_groute_repaired
+  # Repair what the routed wires moved, unless GROUTE_REPAIR=0. On the
+  # overflowing second-pass database, repair_design's first round spent over
+  # 30 minutes in the global router's incremental congestion rounds, so that
+  # pass left the repair to the ECO stage on the routed database.
+  if {![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)} {
+    # Repair slew and load, then setup, then hold at both corners with the
+    # HB delay cells freed again.
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 3
+    set_dont_use $delay_cells
+    join_fence
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $reports/5_groute_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_port_skew $reports/5_groute_skew_repaired.txt
+    report_corners 5_groute_repaired
+  }
 
   # Write the database.
   write_db $flow_out/5_groute.odb
