@@ -135,3 +135,30 @@ A dash means that the stage did not measure the figure.
      - 7,060
      - 19,949
      - ``first_pass.rst``
+   * - second pass, placement with early pclk hold and padding
+     - placement
+     - 60.2
+     - 0
+     - -55.7
+     - 
+     - 
+     - 18,420
+     - ``second_pass.rst``
+   * - second pass, clock tree with hold repair
+     - clock tree
+     - 15.3
+     - 0
+     - -3.0
+     - 
+     - 
+     - 
+     - ``second_pass.rst``
+   * - second pass, global route, two extra rounds, no repair
+     - global route
+     - -120.1
+     - -2,795.4
+     - -75.9
+     - 1,862
+     - 
+     - 
+     - ``second_pass.rst``
