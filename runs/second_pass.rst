@@ -6,7 +6,7 @@ pass called for: the pclk hold cells are placed before the placer spreads the ce
 every cell outside the row file fence keeps a free site on each side, and the
 placer runs in its routability mode. Synthesis, floorplan, power grid and scan gave
 the same databases as before (84,097 synthesized cells). Placement ran with seven
-threads, the clock tree with seven, global route with eight and detailed routing with
+threads, the clock tree with seven, global route with four and detailed routing with
 twelve.
 
 Placement
@@ -184,10 +184,50 @@ detailed routing, and the repair falls to the ECO stage on the routed database.
 Detailed route
 --------------
 
-Detailed routing started at 15:54 with twelve threads and ``DROUTE_END_ITER=0``, so
-that the router writes its database after the 0th iteration, which fits the time left
-for finishing and the sign-off run. At 60% of that iteration it counted 40,025
-violations, against 39,507 after the whole 0th iteration of the first pass.
+Detailed routing ran with twelve threads and ``DROUTE_END_ITER=0``, so that the router
+wrote its database after the 0th iteration, which fitted the time left for finishing
+and the sign-off run. It took 4,988 s and 34.7 GB, and left more than twice the
+violations of the first pass's 0th iteration (39,507)::
+
+   Completing 100% with 72351 violations.
+   [INFO DRT-0199]   Number of violations = 84506.
+   Router DRC markers: 50785
+   Antenna violations: 0
+
+Counted in 20 um windows, the markers crowd into the row file fence and its edge
+(x 140 to 220 um, y 100 to 150 um), which hold 30,437 of the 50,785, and the
+densest window (x 140 to 160, y 120 to 140) alone holds 7,410. The fence's cells are
+the only ones left unpadded, they fill 81-88% of its densest 10 um windows with over
+4,000 pins in each, and the global route overflow lies on the horizontal layers that
+cross it. Most markers are M2 to M4 end-of-line, short and spacing markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - M2
+     - M3
+     - M4
+   * - end-of-line keep-out
+     - 5,094
+     - 1,732
+     - 2,272
+   * - end-of-line spacing
+     - 3,374
+     - 1,817
+     - 
+   * - short
+     - 5,069
+     - 2,203
+     - 2,034
+   * - metal spacing
+     - 1,996
+     - 3,876
+     - 1,845
+
+The APB corner, the worst window of the first pass with 802 markers, no longer stands
+out. The next floorplan widens the row file fence towards the 12% of the core that
+the specification allows (it uses 7.05%) and pads its cells too.
 
 What is open
 ------------
