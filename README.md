@@ -8,43 +8,44 @@ size from the current picture. It is one flat ASAP7 block at 1.0 GHz with eight
 256 x 64 SRAM banks, an APB4 register port on its own 200 MHz clock, and a 528-bit
 loop-filter bus of a neighbouring block that crosses it through two register stages.
 
-![Routed layout of the first pass, M2 to M7 over the cell outlines; the eight banks lie in the middle row](runs/6_final_layout.png)
+![Layout of the second pass after the 0th detailed-route iteration, M2 to M7 over the cell outlines; the eight banks lie in the middle row and the row file fence in the north-east](runs/6_final_layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit 1f472f5. The flow has
-run from an empty `build/` through synthesis, scan, placement, clock trees and global
-route to a GDS, but detailed routing has not converged: the first pass stopped the
-router after two iterations with 7,060 violations, so the GDS is not clean and there is
-no full run of the sign-off command yet. `signoff/pending` lists every check that a full run would
-fail today, with its figure. The flow figures below come from that first pass
-(`runs/first_pass.rst`), the bench figures from `signoff --only` runs at commit 3ab8ecc
-on the same RTL.
+The design is **not signed off**. The RTL is frozen at commit 1f472f5. In the second
+pass (`runs/second_pass.rst`), every stage was built from an empty `build/` with the
+make targets, and `make signoff GROUTE_REPAIR=0 DROUTE_END_ITER=0` then finished the
+layout and ran the sign-off command and the own checks. Detailed routing has not
+converged, so the GDS carries router violations and shorts: that pass stopped the
+router after its 0th iteration, with 84,506 violations, to fit the time at hand, and
+skipped the repair at global route. The first pass had reached 7,060 violations after
+two iterations (`runs/first_pass.rst`). `signoff/pending` lists every check that fails,
+with its figure. Figures below name the run that gave them.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +6.4 ps after global route with repair (estimated parasitics); -32.1 ps, 15 endpoints, on the routed database with 7,060 router violations (extracted) | `runs/first_pass.rst` |
-| Hold at FF | >= 0 | -11.9 ps, 18 endpoints, on the same routed database; 8,803 hold cells (clk 5,868, pclk 2,264, both 671) | `runs/first_pass.rst` |
+| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | -193.7 ps, 172 of 30,543 endpoints, on the second pass without repair at global route (sign-off command, extracted); best: -32.1 ps, 15 endpoints, on the first pass's two-iteration route | `runs/second_pass.rst`, `runs/first_pass.rst` |
+| Hold at FF | >= 0 | -68.6 ps, 461 endpoints, on the second pass (sign-off command); best: -11.9 ps, 18 endpoints, on the first pass; 8,261 hold cells in the second pass, 2,416 of them placed before the tree | `runs/second_pass.rst`, `runs/first_pass.rst` |
 | Port register skew | within 50 ps of the mean | 50.3 ps worst on clk at SS after global route, 5 registers over | `runs/first_pass.rst` |
 | APB clock | 200 MHz | met in the same runs | as above |
-| Routing | no overflow, no violation | overflow 0; 7,060 router violations after two iterations | `runs/first_pass.rst` |
-| Slew | <= 320 ps | 97 pins over at SS, worst 414 ps, same database | `signoff --only electrical` on `5_route.odb` |
+| Routing | no overflow, no violation | second pass: overflow 1,862 edges, 84,506 router violations after the 0th iteration; first pass: overflow 0, 7,060 after two iterations | `runs/second_pass.rst`, `runs/first_pass.rst` |
+| Slew | <= 320 ps | 1,244 pins over at SS, worst 631 ps, on the second pass | `make signoff`, `runs/second_pass.rst` |
 | 16 x 16 luma block, resident | <= 240 cycles | 213 cycles | bench run `test=workload` under `signoff --only lock,design,bench` |
 | Primed strip throughput | >= 2.0 samples per cycle | 2.000 (lowest of vertical ratios 1, 1/2, 1/8) | same |
 | Bench | every run passes | 16 of 16 items | `signoff --only lock,design,bench` |
-| Bench on netlists | every run passes | 24 of 24 on the synthesized and the global route netlists | `signoff --only gatesim`, global route database as the final one |
-| Equivalence | proved | synthesized and global route netlists equal; RTL matched, 224 of 46,249 points by random cycles | `signoff --only equiv,rtl`, same |
-| Crossings | every crossing listed | 6 of 6 items | `signoff --only crossings` on the placed netlist |
+| Bench on netlists | every run passes | 24 of 24 on the synthesized and the final netlists | `make signoff`, second pass |
+| Equivalence | proved | final netlist proved equal to the synthesized one, and matched to the RTL | `make signoff`, second pass |
+| Crossings | every crossing listed | every crossing listed, on the final netlist | `make signoff`, second pass |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | 99.72% lines, 99.57% branches | `signoff --only coverage` |
-| Cell count | about 50,000 placed | 84,097 synthesized, 88,698 placed | `signoff --only size`, `runs/place_first.rst` |
+| Cell count | about 50,000 placed | 84,097 synthesized; 86,934 placed and 96,248 after the clock tree in the second pass, plus 4,252 taps | `signoff --only size`, `runs/second_pass.rst` |
 | Outline | 3:2 from 52% starting utilization | die 224.37 x 149.58 um, core inset 1.08 um, 52.0% | floorplan stage |
 | Row file region | <= 12% of the core, next to the vertical filter | 7.05%, every cell inside | `runs/region_fence.rst` (`make region`) |
 | SLVT share | <= 35% of cells | 22.81% | `make vt` on the placed database |
 | Scan | 16 chains, 15 on clk and 1 on pclk | 15 x 950 and 649 flops, shifted | `make scan-sim` on the placed database |
 | Early sign-off | constraints and taps | SIGNOFF PARTIAL, 5 of 5 groups pass | `make early` |
-| Static IR drop, power | <= 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Static IR drop, power | <= 3% per rail | VDD 0.56%, VSS 1.43%, 66.2 mW on the bench workload (estimates, because the banks' power is only what their Liberty and the specification's figure per bank give) | `make signoff`, second pass |
+| DRC, LVS, antennas | clean | DRC 18 of 21 rule groups fail, LVS 1,941 shorts, antennas clean (the kit has no antenna rules) | `make signoff`, second pass |
 
 The cell count is above the plan's figure because the window's residency tags and
 request queue, the row file's eight 16:1 read ports and the filters' carry-save trees
@@ -53,17 +54,23 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 
 ## What is open
 
-- Detailed routing does not converge in the time of one run: 39,507 violations after
-  the 0th iteration and 7,060 after the 1st, which take about 45 and 80 minutes. The APB corner at the south
-  edge is packed to 84-93% with `u_apb_regs`, `u_cfg_shadow` and about 2,600 hold cells,
-  and is the first suspect (`runs/first_pass.rst`). The GDS of the first pass carries those
-  violations. The hand-off views (`make views`), the ECO stage (`make eco`), DRC, LVS,
-  power, IR drop and the full sign-off run wait on a clean route.
-- Port-register skew is 0.3 ps over the bar at global route.
+- Detailed routing does not converge. In the second pass the 0th iteration took 83
+  minutes at twelve threads and left 84,506 violations, 30,437 of the 50,785 markers in
+  and around the row file fence, whose cells are the only unpadded ones and fill 81-88%
+  of its densest windows. The next floorplan widens the fence towards the 12% of the
+  core that the specification allows (it uses 7.05%) and pads its cells.
+- Global routing overflows on the padded placement (1,862 edges after two extra
+  rounds), and its repair was skipped in the second pass (`GROUTE_REPAIR=0`), so the
+  routed database carries the setup and hold misses of global route.
+- The ECO stage (`make eco`) and the hand-off views (`make views`) were not run on a
+  routed database yet.
+- About 70% of the 8,261 hold cells lie on scan links, whose misses come from skew
+  between neighbouring flops on different leaves. Stitching the chains along the
+  tree's leaves after the tree is built has not been tried.
 - The two uncovered branches cannot be reached by a legal command at `LANES` = 2
   (`tb/README.rst`).
-- Timing that involves the SRAM banks rests on a typical-only Liberty with a 10% derate,
-  so those figures are estimates.
+- Timing, power and IR drop that involve the SRAM banks rest on a typical-only Liberty
+  with a 10% derate, so those figures are estimates.
 - The design is flat, so there is no flat timing across a hierarchy to run.
 
 ## Using the repository
