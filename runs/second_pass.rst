@@ -229,6 +229,52 @@ The APB corner, the worst window of the first pass with 802 markers, no longer s
 out. The next floorplan widens the row file fence towards the 12% of the core that
 the specification allows (it uses 7.05%) and pads its cells too.
 
+Finishing and sign-off
+----------------------
+
+``make signoff GROUTE_REPAIR=0 DROUTE_END_ITER=0`` found every stage up to date, ran
+the finishing stage (346 s) and then the sign-off command. The finishing stage's own
+report, with the extracted SPEF read at both corners::
+
+   6_final ss setup: worst slack -193.7 ps, total negative slack -10106.6 ps
+   6_final ss hold: worst slack -56.4 ps, total negative slack -2204.9 ps
+   6_final ff hold: worst slack -68.6 ps, total negative slack -8183.9 ps
+
+The sign-off command agrees on the worst paths::
+
+   fail setup/func/SS: -0.19369 ns (at least 0), u_vfilter/rd_slot[28]$_DFF_P_/QN to
+        u_vfilter/g_lane[0].lane_sample[20]$_DFF_P_/D; 172 of 30543 endpoints miss
+   fail output_setup/func/SS: -0.030387 ns (at least 0), u_bus_pipe/bus_out[357]$_DFF_P_/QN
+        to bus_out[357]; 3 of 681 endpoints miss
+   fail hold/func/FF: -0.068635 ns (at least 0), u_bus_pipe/bus_out[160]$_DFF_P_/QN to
+        u_hfilter/h1_coef[57]$_DFF_P_/SI; 461 of 29986 endpoints miss
+   fail slew/func/SS: 1244 pins over; worst u_rowfile/_09079_/A2 0.6314 ns (at most 0.32)
+   fail shorts: 1941 shorts
+   OPEN  drc          3 of 21 items passed, 1095 s
+
+The functional checks passed on the final netlist (bench on the synthesized and final
+netlists 24 of 24, equivalence, the RTL match, structure, crossings), as did placement,
+macros, grid, power, corners, parasitics and IR drop::
+
+   Total power      : 6.62e-02 W
+   Worstcase IR drop: 3.95e-03 V   (VDD, 0.56 %)
+   Worstcase IR drop: 1.00e-02 V   (VSS, 1.43 %)
+
+Those checks still failed in this run, on their stale rows in ``signoff/pending``
+(``nothing fails under the pending row``), which were written before a final
+database existed. The rows were removed after the run. Port registers lay within the
+bar (43.7 ps worst on ``clk`` at SS, 0 of 1,539 over), and 8 of 14,899 clock pins
+were over the 60 ps clock slew limit at TT (61.8 ps). The verdict line::
+
+   SIGNOFF FAIL rpr (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure,
+   crossings, placement, macros, grid, antenna, power, ir, corners, parasitics, sdc,
+   constrained, exceptions, goals, record; open: routing, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, rebuilt, levels, faults
+
+With the stale rows gone, these results would leave routing, DRC, LVS, slack, clocks
+and electrical open, each on its row in ``signoff/pending``; the run was not repeated. It wrote
+``runs/signoff.csv``.
+
 What is open
 ------------
 

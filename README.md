@@ -26,8 +26,8 @@ with its figure. Figures below name the run that gave them.
 | --- | --- | --- | --- |
 | Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | -193.7 ps, 172 of 30,543 endpoints, on the second pass without repair at global route (sign-off command, extracted); best: -32.1 ps, 15 endpoints, on the first pass's two-iteration route | `runs/second_pass.rst`, `runs/first_pass.rst` |
 | Hold at FF | >= 0 | -68.6 ps, 461 endpoints, on the second pass (sign-off command); best: -11.9 ps, 18 endpoints, on the first pass; 8,261 hold cells in the second pass, 2,416 of them placed before the tree | `runs/second_pass.rst`, `runs/first_pass.rst` |
-| Port register skew | within 50 ps of the mean | 50.3 ps worst on clk at SS after global route, 5 registers over | `runs/first_pass.rst` |
-| APB clock | 200 MHz | met in the same runs | as above |
+| Port register skew | within 50 ps of the mean | 43.7 ps worst on clk at SS, 0 of 1,539 port registers over; pclk 7.2 ps | `make signoff`, second pass (routed tree, extracted) |
+| APB clock | 200 MHz | met in the same runs | `make signoff`, second pass |
 | Routing | no overflow, no violation | second pass: overflow 1,862 edges, 84,506 router violations after the 0th iteration; first pass: overflow 0, 7,060 after two iterations | `runs/second_pass.rst`, `runs/first_pass.rst` |
 | Slew | <= 320 ps | 1,244 pins over at SS, worst 631 ps, on the second pass | `make signoff`, `runs/second_pass.rst` |
 | 16 x 16 luma block, resident | <= 240 cycles | 213 cycles | bench run `test=workload` under `signoff --only lock,design,bench` |
