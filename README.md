@@ -45,7 +45,7 @@ with its figure. Figures below name the run that gave them.
 | Scan | 16 chains, 15 on clk and 1 on pclk | 15 x 950 and 649 flops, shifted | `make scan-sim` on the placed database |
 | Early sign-off | constraints and taps | SIGNOFF PARTIAL, 5 of 5 groups pass | `make early` |
 | Static IR drop, power | <= 3% per rail | VDD 0.56%, VSS 1.43%, 66.2 mW on the bench workload (estimates, because the banks' power is only what their Liberty and the specification's figure per bank give) | `make signoff`, second pass |
-| DRC, LVS, antennas | clean | DRC 18 of 21 rule groups fail, LVS 1,941 shorts, antennas clean (the kit has no antenna rules) | `make signoff`, second pass |
+| DRC, LVS, antennas | clean | DRC 4,191 violations in 18 of 21 rule groups, LVS 1,941 shorts, antennas clean (the kit has no antenna rules) | `make signoff`, second pass |
 
 The cell count is above the plan's figure because the window's residency tags and
 request queue, the row file's eight 16:1 read ports and the filters' carry-save trees
