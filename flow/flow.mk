@@ -46,7 +46,7 @@ $(STAMPS)/synth.sha: FORCE
 
 # Placement reads both corners through the clock tree stage's setup.
 $(STAMPS)/place.sha: FORCE
-	@scripts/stamp.sh $@ flow/place.tcl flow/config.mk flow/cts_corners.tcl $(FLOW_COMMON)
+	@scripts/stamp.sh $@ flow/place.tcl flow/config.mk flow/cts_corners.tcl flow/routing_layers.tcl $(FLOW_COMMON)
 
 $(STAMPS)/%.sha: FORCE
 	@scripts/stamp.sh $@ flow/$*.tcl flow/config.mk $(FLOW_COMMON)

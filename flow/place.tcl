@@ -65,6 +65,10 @@ set hold_cells [lmap cell [get_cells -hierarchical *] {
 }]
 set_dont_touch $hold_cells
 
+# Give the database the routing layers of the routing stage, which the
+# routability mode reads and the floorplan check holds to M7.
+source flow/routing_layers.tcl
+
 # Place for timing and for routability. The routability mode inflates cells
 # where the estimated wire density is high. The global router's congestion
 # estimate (-routability_use_grt) was tried in its place and stopped the tool

@@ -275,6 +275,26 @@ With the stale rows gone, these results would leave routing, DRC, LVS, slack, cl
 and electrical open, each on its row in ``signoff/pending``; the run was not repeated. It wrote
 ``runs/signoff.csv``.
 
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the final database::
+
+   SCAN PASS: 16 chains, 14899 flops, 1214 clk and 2428 pclk shift cycles
+   XSIM PASS
+   region: 0 of 8220 row file cells outside the region
+   region: PASS
+   vt: SLVT share 22.15% of 86934 cells (limit 35%)
+   FAIL  max routing layer M7               flow M7, database 10
+   FLOORPLAN FAIL: 1 of 24 items
+   signoff: failed steps: signoff-run floorplan-check
+   4 passed, 2 failed
+
+The floorplan check failed because ``flow/place.tcl`` of this pass no longer set the
+routing layers on its database, after the trial of the global router's congestion
+estimate was taken out. Placement now sources the routing stage's layers before global
+placement, which no full pass has run with yet.
+
 What is open
 ------------
 

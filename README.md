@@ -42,7 +42,7 @@ with its figure. Figures below name the run that gave them.
 | Outline | 3:2 from 52% starting utilization | die 224.37 x 149.58 um, core inset 1.08 um, 52.0% | floorplan stage |
 | Row file region | <= 12% of the core, next to the vertical filter | 7.05%, every cell inside | `runs/region_fence.rst` (`make region`) |
 | SLVT share | <= 35% of cells | 22.81% | `make vt` on the placed database |
-| Scan | 16 chains, 15 on clk and 1 on pclk | 15 x 950 and 649 flops, shifted | `make scan-sim` on the placed database |
+| Scan | 16 chains, 15 on clk and 1 on pclk | 15 x 950 and 649 flops, 14,899 in all, shifted through the final netlist | `make signoff` (scan-sim), second pass |
 | Early sign-off | constraints and taps | SIGNOFF PARTIAL, 5 of 5 groups pass | `make early` |
 | Static IR drop, power | <= 3% per rail | VDD 0.56%, VSS 1.43%, 66.2 mW on the bench workload (estimates, because the banks' power is only what their Liberty and the specification's figure per bank give) | `make signoff`, second pass |
 | DRC, LVS, antennas | clean | DRC 4,191 violations in 18 of 21 rule groups, LVS 1,941 shorts, antennas clean (the kit has no antenna rules) | `make signoff`, second pass |
