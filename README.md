@@ -62,6 +62,9 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 - Global routing overflows on the padded placement (1,862 edges after two extra
   rounds), and its repair was skipped in the second pass (`GROUTE_REPAIR=0`), so the
   routed database carries the setup and hold misses of global route.
+- The floorplan check of the second pass failed on one item: its placed database held
+  no routing-layer setting. Placement now sets the routing stage's layers, which no
+  full pass has run with yet.
 - The ECO stage (`make eco`) and the hand-off views (`make views`) were not run on a
   routed database yet.
 - About 70% of the 8,261 hold cells lie on scan links, whose misses come from skew
