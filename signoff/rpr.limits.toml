@@ -93,3 +93,10 @@ max = 240
 [[goal]]
 figure = "bench_strip_samples_per_cycle"
 min = 2.0
+
+# outline, fixed at the RTL freeze: a 3:2 die of 224.37 x 149.58 um from 52%
+# starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 33560.0
+max = 33562.5
