@@ -41,7 +41,7 @@ proc read_constraints {} {
 
 # Put new cells that landed in the row file fence into its group, so that
 # legalization leaves them there, as long as the group's cells fill at most
-# 90% of the fence. Cells of u_rowfile always join. Of the other cells inside
+# 55% of the fence, which their padding (pad_cells) takes to about 95%. Cells of u_rowfile always join. Of the other cells inside
 # the fence, those linked to the group through nets of cells inside it join
 # first, the deepest first, and then the rest. Linking goes in rounds, because
 # the inner levels of a slot clock tree share nets only with other new
@@ -125,7 +125,7 @@ proc join_fence {} {
   set left_out 0
   foreach candidate [lsort -integer -index 0 [lsort -integer -decreasing -index 1 $ranked]] {
     lassign $candidate unlinked depth area inst
-    if {$used + $area <= 0.9 * $fence_area} {
+    if {$used + $area <= 0.55 * $fence_area} {
       $group addInst $inst
       set used [expr {$used + $area}]
       incr joined
@@ -139,17 +139,19 @@ proc join_fence {} {
   pad_cells
 }
 
-# Keep one free site on each side of every cell outside the row file fence
-# during legalization, so that the M1 pins of neighbouring cells are not
-# reached through the same M2 tracks. The first routed pass left most of its
-# 7,060 violations as end-of-line and spacing markers on M2 to M4 at cell
-# pins. The fence's group fills up to 90% of the fence, so its cells stay
-# unpadded.
+# Keep three free sites on each side of every cell in the row file fence
+# during legalization, so that no part of the fence holds more than about
+# 60% cells. Global placement packs a fence's cells down to its target
+# density only, and the second pass's fence, unpadded, reached 81-88% in its
+# densest 10 um windows, where most of the router's markers lay. A row file
+# cell is 8.6 sites wide on average, so three sites a side leave at most 59%
+# of any packed stretch to cells. The cells outside the fence are not padded
+# (the second pass padded them by a site and its global route overflowed).
 proc pad_cells {} {
-  set_placement_padding -global -left 1 -right 1
+  set_placement_padding -global -left 0 -right 0
   set group [lindex [[$::block findRegion rowfile_fence] getGroups] 0]
   foreach inst [$group getInsts] {
-    dpl::set_padding_inst $inst 0 0
+    dpl::set_padding_inst $inst 3 3
   }
 }
 

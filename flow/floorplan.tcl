@@ -174,20 +174,22 @@ foreach row [$block getRows] {
 }
 puts "Added $added taps in rows that tapcell left bare"
 
-# Fence the row file in the north band beside the vertical filter, east of
-# it and clear of the bus's second stage at the east edge. Size it for the
-# row file at 45% density, within 12% of the core, and leave the lower third
-# of the band to the horizontal filter.
-set rowfile_area [dict get $unit_area u_rowfile]
-set bus_area [dict get $unit_area u_bus_pipe]
-set fence_area [expr {min(0.12 * $core_area, $rowfile_area / 0.45)}]
-set east_strip [expr {($bus_area / 2) / 0.5 / ($core_y1 - $bank_y)}]
-set fence_height [snap [expr {2 * ($core_y1 - $bank_top) / 3}] $row_height]
-set fence_width [snap [expr {$fence_area / $fence_height}] $site_width]
+# Fence the row file at the east end of the north band, over its full
+# height, so that its long west side faces the vertical filter. The second
+# pass fenced it at 7% of the core, where global placement packed its cells
+# to 81-88% in the densest 10 um windows and the router left 30,437 of its
+# 50,785 markers in and around the fence. The fence now takes 11.5% of the
+# core, below the specification's 12%, and placement pads its cells so that
+# they spread over it. A 4 um strip at the east edge stays free for the
+# bus's second stage.
+set fence_share 0.115
+set east_strip 4.0
+set fence_y0 [expr {$core_y0 + ceil(($bank_top + 0.5 - $core_y0) / $row_height - 1e-6) * $row_height}]
+set fence_y1 $core_y1
+set fence_height [expr {$fence_y1 - $fence_y0}]
+set fence_width [snap [expr {$fence_share * $core_area / $fence_height}] $site_width]
 set fence_x1 [expr {$core_x0 + [snap [expr {$core_width - $east_strip}] $site_width]}]
 set fence_x0 [expr {$fence_x1 - $fence_width}]
-set fence_y1 $core_y1
-set fence_y0 [expr {$fence_y1 - $fence_height}]
 set region [odb::dbRegion_create $block rowfile_fence]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region [um $fence_x0] [um $fence_y0] [um $fence_x1] [um $fence_y1]
@@ -206,21 +208,42 @@ puts [format "Row file fence (%.2f %.2f) to (%.2f %.2f): %.0f um2, %.1f%% of the
         $fence_x0 $fence_y0 $fence_x1 $fence_y1 [expr {$fence_width * $fence_height}] \
         [expr {100 * $fence_width * $fence_height / $core_area}] $members]
 
-# Place the bus pins bit by bit at equal heights on both sides, over the
-# bank row and the filter band, so that every bit runs straight across.
-set track 0.048
-set track_offset 0.012
+# Spread the bus pins over the full height of the west and east edges, bit i
+# at the same height on both, so that every bit runs straight across. The
+# second pass put all 528 bits between the bank row and the north edge, and
+# global routing overflowed on M2, M4 and M6 there. Bits at the bank row's
+# height take M6, because the banks block M1 to M4, and skip the M6 supply
+# straps. The others take M4.
 set bus_bits 528
-set bus_low [expr {$bank_y + 2}]
-set bus_high [expr {$die_y1 - 2}]
-set bus_pitch [expr {floor(($bus_high - $bus_low) / $track / $bus_bits) * $track}]
-set bus_start [expr {$track_offset + ceil(($bus_low - $track_offset) / $track) * $track}]
-puts [format "Bus pins from y %.3f every %.3f um" $bus_start $bus_pitch]
-for {set bit 0} {$bit < $bus_bits} {incr bit} {
-  set y [expr {$bus_start + $bit * $bus_pitch}]
-  place_pin -pin_name "bus_in\[$bit\]" -layer M4 -location [list $die_x0 $y] -pin_size {0.24 0.024} -force_to_die_boundary
-  place_pin -pin_name "bus_out\[$bit\]" -layer M4 -location [list $die_x1 $y] -pin_size {0.24 0.024} -force_to_die_boundary
+set strap_pitch 5.4
+set strap_start [expr {$core_y0 + 0.513 - 0.1}]
+set strap_end [expr {$core_y0 + 0.513 + 0.672 + 0.1}]
+set bus_low [expr {$core_y0 + 2.0}]
+set bus_high [expr {$core_y1 - 2.0}]
+set slots {}
+foreach {layer offset pitch} {M4 0.012 0.048 M6 0.016 0.064} {
+  for {set y [expr {$offset + ceil(($bus_low - $offset) / $pitch) * $pitch}]} {$y <= $bus_high} {set y [expr {$y + $pitch}]} {
+    set over_banks [expr {$y > $bank_y - 1.0 && $y < $bank_top + 1.0}]
+    set phase [expr {fmod($y - $core_y0, $strap_pitch)}]
+    set on_strap [expr {$phase >= $strap_start - $core_y0 && $phase <= $strap_end - $core_y0}]
+    if {$layer eq "M4" && !$over_banks} {
+      lappend slots [list $y M4]
+    } elseif {$layer eq "M6" && $over_banks && !$on_strap} {
+      lappend slots [list $y M6]
+    }
+  }
 }
+set slots [lsort -real -index 0 $slots]
+set slot_step [expr {double([llength $slots] - 1) / ($bus_bits - 1)}]
+set bus_layers [dict create]
+for {set bit 0} {$bit < $bus_bits} {incr bit} {
+  lassign [lindex $slots [expr {round($bit * $slot_step)}]] y layer
+  dict incr bus_layers $layer
+  set pin_size [expr {$layer eq "M4" ? {0.24 0.024} : {0.24 0.032}}]
+  place_pin -pin_name "bus_in\[$bit\]" -layer $layer -location [list $die_x0 $y] -pin_size $pin_size -force_to_die_boundary
+  place_pin -pin_name "bus_out\[$bit\]" -layer $layer -location [list $die_x1 $y] -pin_size $pin_size -force_to_die_boundary
+}
+puts [format "Bus pins from y %.3f to %.3f um, %s" $bus_low $bus_high $bus_layers]
 
 # List the ports that any of the patterns names.
 proc port_names {patterns} {

@@ -38,6 +38,64 @@ puts "[llength $banks] banks are legal"
 remove_buffers
 buffer_ports
 
+# Return the flop that a bus port reaches through buffers and inverters.
+proc port_flop {port} {
+  set net [[$::block findBTerm $port] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match bus_in* $port] ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+        set next $inst
+      }
+    }
+    if {$next eq "" || [$next findITerm CLK] ne "NULL"} {
+      return $next
+    }
+    set pin [expr {[string match bus_in* $port] ? "Y" : "A"}]
+    set net [[$next findITerm $pin] getNet]
+  }
+}
+
+# Put each bus register at its pin's height, in a column 1 um inside the
+# core, the first stage at the west edge and the second at the east edge, and
+# hold them there through global placement. The second pass let the placer
+# put them, and three bus_out ports missed their 500 ps output delay by up to
+# 30.4 ps from stage registers that lay several um from their pins. Two bits
+# that fall in one row go side by side.
+set row_height 0.27
+set core [$block getCoreArea]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set rows_by_y [dict create]
+foreach row [$block getRows] {
+  dict set rows_by_y [[$row getBBox] yMin] $row
+}
+set bus_flops {}
+foreach side {west east} port_prefix {bus_in bus_out} {
+  set next_x [dict create]
+  for {set bit 0} {$bit < 528} {incr bit} {
+    set port "$port_prefix\[$bit\]"
+    set flop [port_flop $port]
+    if {$flop eq ""} {
+      error "no register found behind $port"
+    }
+    set pin_box [[[$block findBTerm $port] getBPins] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set row_y [expr {round(($core_y0 + floor(($pin_y - $core_y0) / $row_height) * $row_height) * $dbu)}]
+    set width [[$flop getMaster] getWidth]
+    if {![dict exists $next_x $row_y]} {
+      dict set next_x $row_y [expr {$side eq "west" ? [$core xMin] + $dbu : [$core xMax] - $dbu - $width}]
+    }
+    set x [dict get $next_x $row_y]
+    dict set next_x $row_y [expr {$side eq "west" ? $x + $width : $x - $width}]
+    $flop setOrient [[dict get $rows_by_y $row_y] getOrient]
+    $flop setLocation $x $row_y
+    $flop setPlacementStatus FIRM
+    lappend bus_flops $flop
+  }
+}
+puts "Placed [llength $bus_flops] bus registers beside their pins"
+
 # Repair hold on pclk with ideal clocks at both corners on the scan stage's
 # rough placement, before the placer spreads the cells. On pclk the 150 ps
 # hold uncertainty, not the tree, sets most of the delay, and the first pass
@@ -73,10 +131,17 @@ source flow/routing_layers.tcl
 # where the estimated wire density is high. The global router's congestion
 # estimate (-routability_use_grt) was tried in its place and stopped the tool
 # with a floating-point exception after 972 s, so the default estimate is used.
-# The placer pads each cell by the site on each side that legalization keeps
-# free (pad_cells), and its target density rises from 0.6 to 0.7 with that.
-global_placement -timing_driven -routability_driven -density 0.7 -pad_left 1 -pad_right 1 -skip_initial_place
+# The second pass padded every cell by a site here and in legalization, at a
+# target density of 0.7, and its global route overflowed, while the first
+# pass, at 0.6 without padding, had none. Only the row file's cells are
+# padded now, in legalization (pad_cells).
+global_placement -timing_driven -routability_driven -density 0.6 -skip_initial_place
 estimate_parasitics -placement
+
+# Let legalization move the bus registers onto free sites.
+foreach flop $bus_flops {
+  $flop setPlacementStatus PLACED
+}
 
 # Give every tie load its own tie cell, because some constant nets reach
 # hundreds of pins.
@@ -107,10 +172,37 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Added $joined repair cells to the row file fence"
+
+# Spread the row file's cells over their whole fence, just before
+# legalization. Global placement packs a fence's cells to the target density
+# only, which left them in the fence's west half at 55 to 65% after
+# legalization and overflowed global routing over it. A second global
+# placement moves only the fence's cells, with every other cell held and
+# four sites of padding on each side, so that the cells fill the fence at
+# about 30%. Run earlier, before the ties and the repair, the legalizer
+# later moved the fence's cells by 10 um on average and packed them along
+# the fence's edges at up to 63%, which it does not do straight after this
+# step.
+set fence_group [lindex [[$block findRegion rowfile_fence] getGroups] 0]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne $fence_group && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+global_placement -skip_initial_place -density 0.6 -pad_left 4 -pad_right 4
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 pad_cells
 
-# legalize
-detailed_placement
+# Keep the globally placed database, then legalize. The padding of the
+# fence's cells can take them past the legalizer's default reach of 500
+# sites and 100 rows, 27 um each way (DPL-0017 on a row file cell when the
+# fence's cells were still packed), so the reach, in um, covers the fence.
+write_db $flow_out/3_place_global.odb
+detailed_placement -max_displacement {80 50}
 check_placement -verbose
 estimate_parasitics -placement
 unset_dont_touch $hold_cells
