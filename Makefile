@@ -76,7 +76,8 @@ signoff: finish
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: running $$step"; \
-	  if $(MAKE) --no-print-directory $$step SCAN_DB=$(FINAL_DB) XSIM_NETLIST=build/checks/final/rpr_final.v; \
+	  if $(MAKE) --no-print-directory $$step SCAN_DB=$(FINAL_DB) SCAN_CHAINS=build/flow/reports/scan_chains_cts.txt \
+	     XSIM_NETLIST=build/checks/final/rpr_final.v; \
 	  then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \

@@ -3,15 +3,16 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_OUT ?= build/flow
 BACK_THREADS ?= 8
+ROUTE_THREADS ?= 14
 ECO_THREADS ?= 8
-FINISH_INPUT ?= 5_route.odb
+FINISH_INPUT ?= 5_eco.odb
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 BACK_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_OUT) NUM_CORES=$(BACK_THREADS) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   /usr/bin/time -f '%C: %e s elapsed, %M kB peak' \
   openroad -exit -no_init -no_splash -threads $(BACK_THREADS)
-BACK_COMMON = flow/cts_corners.tcl flow/cts_skew.tcl constraints/rpr_func.sdc
+BACK_COMMON = flow/cts_corners.tcl flow/cts_skew.tcl flow/scan_restitch.tcl constraints/rpr_func.sdc
 
 .PHONY: cts route eco finish finish-image
 
@@ -27,6 +28,8 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb flow/cts.tcl $(BACK_COMMON)
 $(FLOW_OUT)/5_groute.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl flow/routing_layers.tcl $(BACK_COMMON)
 	ROUTE_STEP=global $(BACK_RUN) -log $(FLOW_OUT)/logs/5_groute.log flow/route.tcl
 
+# Give the detailed route its own thread count, the machine's cores but one.
+$(FLOW_OUT)/5_route.odb: private BACK_THREADS = $(ROUTE_THREADS)
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_groute.odb
 	ROUTE_STEP=detail $(BACK_RUN) -log $(FLOW_OUT)/logs/5_route.log flow/route.tcl
 

@@ -3,6 +3,7 @@
 set stage_input 3_place.odb
 source flow/cts_corners.tcl
 source flow/cts_skew.tcl
+source flow/scan_restitch.tcl
 read_constraints
 
 # Estimate clock wires as M5, where the trunk is routed. The platform's
@@ -153,6 +154,11 @@ estimate_parasitics -placement
 report_port_skew $reports/4_cts_skew_built.txt
 report_corners 4_cts_built
 
+# Stitch the clk chains again along the built tree, the latest clocks first,
+# because hold repair on the second pass put 3,198 of its 5,845 clk and pclk
+# hold cells on scan links between neighbouring flops on different leaves.
+restitch_scan_chains $reports/scan_chains_cts.txt ss 5 15 10 50 50 BUFx2_ASAP7_75t_R
+
 # repair setup
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
@@ -164,10 +170,13 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $delay_cells
 count_hold_cells $before
+count_hold_cells_by_endpoint $before
 
-# Legalize, and keep the database for diagnosis if that fails.
+# Legalize, and keep the database for diagnosis if that fails. The reach
+# covers the whole row file fence, whose padded cells can need it (see
+# place.tcl).
 join_fence
-if {[catch {detailed_placement} message]} {
+if {[catch {detailed_placement -max_displacement {80 50}} message]} {
   write_db $flow_out/4_cts_failed.odb
   error $message
 }

@@ -12,12 +12,12 @@ source flow/routing_layers.tcl
 if {$route_step eq "global"} {
   # global route
   pin_access
-  # Route with the overflow that remains after two extra rounds. On this
-  # placement, 30 rounds left 6 overflowed edges on M3, M4, M6 and M7 after 30
-  # minutes, and rounds of ten went on taking clock nets off their
-  # non-default rule for another 25 minutes, so the detailed router is left
-  # to clear the rest.
-  global_route -congestion_iterations 2 -allow_congestion \
+  # Route with up to ten extra rounds, and write the database even if some
+  # overflow remains, so that its congestion map can be read. On the second
+  # pass's padded placement, 30 rounds left 6 overflowed edges after 30
+  # minutes, and later rounds took clock nets off their non-default rule.
+  # The detailed route starts only from a database without overflow.
+  global_route -congestion_iterations 10 -allow_congestion \
     -congestion_report_file $reports/5_groute_congestion.rpt -verbose
   estimate_parasitics -global_routing
   report_port_skew $reports/5_groute_skew.txt
@@ -38,7 +38,7 @@ if {$route_step eq "global"} {
     repair_timing -hold -hold_margin 3
     set_dont_use $delay_cells
     join_fence
-    detailed_placement
+    detailed_placement -max_displacement {80 50}
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $reports/5_groute_congestion_repair.rpt
     estimate_parasitics -global_routing
