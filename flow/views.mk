@@ -3,7 +3,6 @@
 VIEW_OUT ?= $(FLOW_OUT)/views
 VIEW_INPUT ?= 6_final.odb
 VIEW_THREADS = 4
-VIEW_FILES ?= rpr.lef rpr_ss.lib rpr_ff.lib rpr.v rpr_pg.v rpr.spef rpr_func.sdc rpr.gds
 
 VIEW_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_OUT) VIEW_OUT=$(VIEW_OUT) \
   VIEW_INPUT=$(VIEW_INPUT) NUM_CORES=$(VIEW_THREADS) \
@@ -12,11 +11,13 @@ VIEW_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_OUT) VIEW_OUT=$(VIEW_OUT) \
 
 .PHONY: views views-check
 
-views: $(VIEW_OUT)/rpr_ss.lib $(VIEW_OUT)/rpr_ff.lib $(VIEW_OUT)/rpr.gds
+views: $(VIEW_OUT)/rpr_manifest.tsv
 	@$(MAKE) --no-print-directory views-check
 
-# The slow session also writes the LEF, the netlists, the SDC and the SPEF.
-$(VIEW_OUT)/rpr_ss.lib: $(FLOW_OUT)/$(VIEW_INPUT) flow/views.tcl constraints/rpr_func.sdc
+# The slow session also writes the LEF, the netlists, the constraints and
+# the pin map.
+$(VIEW_OUT)/rpr_ss.lib: $(FLOW_OUT)/$(VIEW_INPUT) flow/views.tcl flow/pin_map.tcl \
+                        constraints/rpr_func.sdc constraints/rpr_shift.sdc
 	mkdir -p $(VIEW_OUT)/logs
 	VIEW_CORNER=ss $(VIEW_RUN) -log $(VIEW_OUT)/logs/views_ss.log flow/views.tcl
 
@@ -26,23 +27,14 @@ $(VIEW_OUT)/rpr_ff.lib: $(VIEW_OUT)/rpr_ss.lib
 	VIEW_CORNER=ff $(VIEW_RUN) -log $(VIEW_OUT)/logs/views_ff.log flow/views.tcl
 
 $(VIEW_OUT)/rpr.gds: $(FLOW_OUT)/6_final.gds
-	mkdir -p $(VIEW_OUT)
+	mkdir -p $(VIEW_OUT)/logs
 	cp $< $@
+	printf 'rpr.gds\tcopied from %s, %s\n' '$<' "$$(date -u '+%Y-%m-%d %H:%M:%S UTC')" \
+	  > $(VIEW_OUT)/logs/gds.made
+
+$(VIEW_OUT)/rpr_manifest.tsv: $(VIEW_OUT)/rpr_ss.lib $(VIEW_OUT)/rpr_ff.lib $(VIEW_OUT)/rpr.gds flow/views_manifest.py
+	python3 flow/views_manifest.py --views $(VIEW_OUT) --database $(FLOW_OUT)/$(VIEW_INPUT) --out $@
 
 # check the views
 views-check:
-	@failed=0; \
-	for file in $(VIEW_FILES); do \
-	  if [ -s $(VIEW_OUT)/$$file ]; then echo "views: $$file present"; \
-	  else echo "views: $$file missing or empty"; failed=$$((failed + 1)); fi; \
-	done; \
-	for corner in ss ff; do \
-	  for item in "cell rpr" "pin clk" "pin pclk"; do \
-	    set -- $$item; \
-	    if grep -Eq "$$1 *\( *\"?$$2\"? *\)" $(VIEW_OUT)/rpr_$$corner.lib 2>/dev/null; \
-	    then echo "views: rpr_$$corner.lib has $$item"; \
-	    else echo "views: rpr_$$corner.lib lacks $$item"; failed=$$((failed + 1)); fi; \
-	  done; \
-	done; \
-	echo "views: $$failed failed"; \
-	test $$failed -eq 0
+	VIEW_OUT=$(VIEW_OUT) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads 1 flow/views_check.tcl

@@ -2,7 +2,7 @@
 
 # Usage: openroad -exit -no_init -no_splash scripts/check_region.tcl
 # with DB (placed database), FILE_INSTANCE (default u_rowfile), NEIGHBOUR_INSTANCE
-# (default u_vfilter) and MAX_PCT (default 12) in the environment.
+# (default u_vfilter), MAX_PCT (default 12) and TOUCH_UM (default 2.0) in the environment.
 
 proc env_or {name default} {
   if {[info exists ::env($name)]} {
@@ -105,22 +105,82 @@ if {$outside > 0} {
   incr failures
 }
 
-# check that the region touches the vertical filter's placement
-set touch_um [env_or TOUCH_UM 2.0]
-set touch [expr {int($touch_um * $dbu)}]
-set near 0
-foreach inst $neighbour_cells {
+# Count the cells of other units that were placed inside the region.
+set file_names [dict create]
+foreach inst $file_cells {
+  dict set file_names [$inst getName] 1
+}
+set foreign 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [dict exists $file_names [$inst getName]]} {
+    continue
+  }
   set bbox [$inst getBBox]
-  foreach box $boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {[$bbox xMax] >= $bx0 - $touch && [$bbox xMin] <= $bx1 + $touch && [$bbox yMax] >= $by0 - $touch && [$bbox yMin] <= $by1 + $touch} {
-      incr near
-      break
-    }
+  if {[inside $boxes [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]} {
+    incr foreign
   }
 }
-puts "region: $near $neighbour_module cells within $touch_um um of the region"
-if {$near == 0} {
+puts "region: $foreign cells of other units inside the region"
+
+# Measure how far the vertical filter's cells outside the region lie from
+# it, the nearest one and their centre, and check that the nearest touches.
+proc box_gap {x0 y0 x1 y1 box} {
+  lassign $box bx0 by0 bx1 by1
+  set dx [expr {max(0, $bx0 - $x1, $x0 - $bx1)}]
+  set dy [expr {max(0, $by0 - $y1, $y0 - $by1)}]
+  return [expr {hypot($dx, $dy)}]
+}
+set touch_um [env_or TOUCH_UM 2.0]
+set nearest ""
+set nearest_name ""
+set near 0
+set inside_count 0
+set outside_count 0
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $neighbour_cells {
+  set bbox [$inst getBBox]
+  if {[inside $boxes [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]} {
+    incr inside_count
+    continue
+  }
+  incr outside_count
+  set sum_x [expr {$sum_x + ([$bbox xMin] + [$bbox xMax]) / 2.0}]
+  set sum_y [expr {$sum_y + ([$bbox yMin] + [$bbox yMax]) / 2.0}]
+  set gap ""
+  foreach box $boxes {
+    set box_gap [box_gap [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax] $box]
+    if {$gap eq "" || $box_gap < $gap} {
+      set gap $box_gap
+    }
+  }
+  set gap [expr {$gap / $dbu}]
+  if {$gap <= $touch_um} {
+    incr near
+  }
+  if {$nearest eq "" || $gap < $nearest} {
+    set nearest $gap
+    set nearest_name [$inst getName]
+  }
+}
+if {$outside_count == 0} {
+  puts "region: FAIL every $neighbour_module cell lies inside the region"
+  exit 1
+}
+set centre_x [expr {$sum_x / $outside_count}]
+set centre_y [expr {$sum_y / $outside_count}]
+set centre_gap ""
+foreach box $boxes {
+  set gap [expr {[box_gap $centre_x $centre_y $centre_x $centre_y $box] / $dbu}]
+  if {$centre_gap eq "" || $gap < $centre_gap} {
+    set centre_gap $gap
+  }
+}
+puts [format "region: nearest %s cell %.2f um from the region (%s), %d within %s um, %d inside" \
+        $neighbour_module $nearest $nearest_name $near $touch_um $inside_count]
+puts [format "region: centre of the %s cells outside (%.2f, %.2f) um, %.2f um from the region" \
+        $neighbour_module [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] $centre_gap]
+if {$nearest > $touch_um} {
   puts "region: FAIL region does not touch $neighbour_module"
   incr failures
 }
