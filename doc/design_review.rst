@@ -173,3 +173,95 @@ cycle by cycle while the unit interfaces were fixed.
      - The interface specification requires ``rst_n`` to clear this instance's beat count
        and expected-block queue in the receiver as well.
      - bench run ``reset_main`` (the bench's receiver drops the interrupted block)
+
+Closure findings
+----------------
+
+The second full pass (``runs/second_pass.rst``) gave a complete but failing layout. Its
+reports were read class by class, and each finding below names the failure, the cause
+that the data showed and what was done. The run records hold the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - 30,437 of the router's 50,785 markers lay in and around the row file fence,
+       whose 10 um windows held up to 98% cells at the edges while its middle was
+       nearly empty. Global placement packs a fence's cells to the target density
+       only.
+     - high
+     - The fence takes 11.5% of the core over the north band's full height. A second
+       global placement moves only its cells, with four sites of padding, just before
+       legalization, and legalization pads them by three sites. The densest window is
+       37% at placement and 45% after the clock tree.
+     - ``runs/third_pass.rst``, ``flow/density_map.tcl``
+   * - C2
+     - The 528 bus pins sat between y = 60 and 148 um, over the bank row and the filter
+       band, and global routing overflowed on M2, M4 and M6 there.
+     - high
+     - The pins run over both edges' full height, on M6 at the bank row's height and M4
+       elsewhere. Global routing has no overflow, with M4 at 40% and M6 at 43%.
+     - ``runs/third_pass.rst``
+   * - C3
+     - A site of padding on every cell outside the fence, at a global placement density
+       of 0.7, overflowed global routing, while the unpadded first pass did not.
+     - medium
+     - Only the fence's cells are padded, for the reason given in C1.
+     - ``runs/third_pass.rst``
+   * - C4
+     - 3,198 of the clock tree stage's 5,845 hold cells fed scan inputs, between
+       neighbouring flops on different leaves.
+     - medium
+     - Chains 0 to 14 are stitched again after the tree in order of falling clock
+       arrival. The stage now adds 3,236 hold cells, 373 of them on scan links.
+     - ``runs/third_pass.rst``, floorplan and scan check, scan shift simulation
+   * - C5
+     - The worst setup path ran from ``u_vfilter/rd_slot[28]`` through the row file's
+       read multiplexer to a lane sample register.
+     - medium
+     - Not changed. The spread fence met setup at global route (+6.5 ps after repair)
+       without a change to the RTL or the read-path placement.
+     - ``runs/third_pass.rst``
+   * - C6
+     - Three ``bus_out`` ports missed setup by up to 30.4 ps, from stage registers that
+       the placer put several um from their pins.
+     - medium
+     - Every bus register is placed at its pin's height, the first stage 1 um inside
+       the west edge and the second 1 um inside the east edge, and held through global
+       placement. Their drivers were not resized. At global route the second stage's
+       column is clocked up to 52.5 ps after the mean, over the 50 ps port bar.
+     - ``runs/third_pass.rst``
+   * - C7
+     - The repair at global route spent over 30 minutes on the overflowing database and
+       was skipped.
+     - medium
+     - With no overflow it ran in full (slew, setup and hold) within the 1,344 s stage.
+     - ``runs/third_pass.rst``
+   * - C8
+     - Clock pin slew reached 61.8 ps at TT on row file slot registers.
+     - low
+     - Not changed beyond the spread fence. Open until a sign-off run measures it.
+     - sign-off command, ``clocks``
+   * - C9
+     - Keeping every module costs 2,698 tie cells and 115 constant flip-flops.
+     - low
+     - Not changed in this pass. Flattening changes synthesis and every stage after
+       it, and no run has yet measured its effect on timing. Listed as a known cost.
+     - ``runs/synth_first.rst``
+   * - C10
+     - 18 checks failed only on stale rows of ``signoff/pending``.
+     - medium
+     - The rows were removed. Each remaining row names the run that measured it.
+     - ``signoff/pending``
+   * - C11
+     - The layout picture showed every metal and could not be read.
+     - low
+     - The README shows the placement coloured by unit, with the banks, the fence and
+       the bus registers (``flow/layout_image.py``).
+     - ``runs/place_layout.png``

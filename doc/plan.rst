@@ -432,11 +432,18 @@ added none.
 Row file fence
 ~~~~~~~~~~~~~~
 
-The row file is fenced in an exclusive region in the north-east of the filter band,
-east of the vertical filter and clear of the bus's second stage at the east edge. The
-region is sized for the row file at 45% density, 1,039.9 / 0.45 = 2,311 um2, within the
-limit of 12% of the core (3,931 um2). Its height is two thirds of the band above the
-banks, (148.50 - 100.32) x 2/3 rounded to 118 rows, 31.86 um, so it is 72.52 um wide.
+The row file is fenced in an exclusive region at the east end of the band above the
+banks, over the band's full height, so that its long west side faces the vertical
+filter. A strip of 4 um at the east edge stays free for the bus's second stage. The
+region takes 11.5% of the core, 3,767 um2, below the limit of 12% (3,931 um2). The row
+file's cells cover only about 30% of it, because the read multiplexers need more wiring
+than cells. With the fence at 7% of the core and its cells packed to 81 to 98% per
+10 um window, the second full pass left most of its router markers there.
+
+Global placement packs a fence's cells only to its target density, so placement runs a
+second global placement of the fence's cells alone, with four sites of padding on each
+side and every other cell held, just before legalization, and legalization keeps three
+free sites on each side of every fence cell. No other cell is padded.
 
 .. list-table::
    :header-rows: 1
@@ -444,14 +451,16 @@ banks, (148.50 - 100.32) x 2/3 rounded to 118 rows, 31.86 um, so it is 72.52 um 
    * - Item
      - Value
    * - Region
-     - (146.83, 116.64) to (219.35, 148.50) um
+     - (139.97, 100.98) to (219.24, 148.50) um
    * - Area
-     - 2,311 um2, 7.1% of the core
-   * - Members after the first placement run
-     - 9,199 cells of ``u_rowfile`` plus 230 repair cells
+     - 3,767 um2, 11.5% of the core
+   * - Members at placement (third pass)
+     - 8,197 cells of ``u_rowfile`` and 139 other cells, densest 10 um window 37%
 
 ``scripts/check_region.tcl`` (``make region``) measures the region and its contact with
-the vertical filter on the placed database. It has not produced a result yet.
+the vertical filter. On the third pass's placed database it reported 11.50% of the core,
+no row file cell outside and the vertical filter abutting the fence
+(``runs/third_pass.rst``).
 
 Pins
 ~~~~
@@ -469,12 +478,12 @@ Pins on the west and east edges are on M4, and pins on the north and south edges
      - Layer
    * - ``bus_in[527:0]``
      - west
-     - y 60.348 + 0.144 i for bit i, up to 136.236
-     - M4
+     - y 3.08 to 146.50, bit 0 lowest
+     - M4, M6 at the bank row's height
    * - ``bus_out[527:0]``
      - east
      - the same heights as ``bus_in``
-     - M4
+     - as ``bus_in``
    * - ``pred_*``
      - north
      - x 22.44 to 89.75, over the output stage
@@ -508,11 +517,16 @@ Pins on the west and east edges are on M4, and pins on the north and south edges
      - x 216.39 to 222.37
      - M5
 
-The bus pitch is the largest whole number of 0.048 um M4 tracks that fits 528 pins
-between 2 um above the bank row's bottom edge and 2 um below the die top. That is
-3 tracks, 0.144 um. Every bit enters and leaves at one height, so it runs straight
-across. Stage 1 is placed at the west edge and stage 2 at the east edge, so the long
-wire between them has a whole cycle.
+The floorplan stage lists the horizontal track positions allowed at the edge, from 2 um
+above the core's bottom to 2 um below its top. They are M4 tracks outside the bank
+row's height, and M6 tracks clear of the M6 supply straps at that height, because the
+banks block M1 to M4. The 528 bits are spread evenly over that list. That gives 413 pins on M4 and 115 on M6,
+about 0.27 um apart. The second full pass put every bit between the bank row and the
+north edge on M4, and global routing overflowed on M2, M4 and M6 over the filters. Every
+bit enters and leaves at one height, so it runs straight across. The first stage's
+registers are placed 1 um inside the west edge and the second stage's 1 um inside the
+east edge, each at its pin's height and held there through global placement, so the
+long wire between them has a whole cycle.
 
 Routing layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_OUT ?= build/flow
 BACK_THREADS ?= 8
-ROUTE_THREADS ?= 14
+ROUTE_THREADS ?= 12
 ECO_THREADS ?= 8
 FINISH_INPUT ?= 5_eco.odb
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -28,7 +28,8 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb flow/cts.tcl $(BACK_COMMON)
 $(FLOW_OUT)/5_groute.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl flow/routing_layers.tcl $(BACK_COMMON)
 	ROUTE_STEP=global $(BACK_RUN) -log $(FLOW_OUT)/logs/5_groute.log flow/route.tcl
 
-# Give the detailed route its own thread count, the machine's cores but one.
+# Give the detailed route its own thread count. At 12 threads the second
+# pass peaked at 34.7 GB of the machine's 47 GB.
 $(FLOW_OUT)/5_route.odb: private BACK_THREADS = $(ROUTE_THREADS)
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_groute.odb
 	ROUTE_STEP=detail $(BACK_RUN) -log $(FLOW_OUT)/logs/5_route.log flow/route.tcl

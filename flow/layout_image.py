@@ -77,6 +77,22 @@ for box in (
     top.shapes(outline).insert(box)
 print(f"Drew {count} cells")
 
+# Frame the row file fence, taken from the DEF's REGIONS section.
+fence = picture.layer(101, 0, "fence")
+with open(def_file) as text:
+    for line in text:
+        words = line.replace("(", " ").replace(")", " ").split()
+        if len(words) >= 6 and words[0] == "-" and words[1] == "rowfile_fence":
+            x0, y0, x1, y1 = (int(word) for word in words[2:6])
+            for box in (
+                db.Box(x0, y0, x1, y0 + edge),
+                db.Box(x0, y1 - edge, x1, y1),
+                db.Box(x0, y0, x0 + edge, y1),
+                db.Box(x1 - edge, y0, x1, y1),
+            ):
+                top.shapes(fence).insert(box)
+            print(f"Framed the row file fence ({x0} {y0}) ({x1} {y1})")
+
 # Render the picture.
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -95,6 +111,12 @@ properties = lay.LayerPropertiesNode()
 properties.source_layer_index = outline
 properties.fill_color = 0x000000
 properties.frame_color = 0x000000
+properties.dither_pattern = 0
+view.insert_layer(view.end_layers(), properties)
+properties = lay.LayerPropertiesNode()
+properties.source_layer_index = fence
+properties.fill_color = 0x9040c0
+properties.frame_color = 0x9040c0
 properties.dither_pattern = 0
 view.insert_layer(view.end_layers(), properties)
 view.max_hier()

@@ -162,3 +162,66 @@ A dash means that the stage did not measure the figure.
      - 
      - 
      - ``second_pass.rst``
+   * - third pass, run 1, wide fence with padded cells
+     - placement (DPL-0017)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``third_pass.rst``
+   * - third pass, run 2, legalizer reach over the fence
+     - placement
+     - 55.6
+     - 0
+     - -58.7
+     - 
+     - 
+     - 18,471
+     - ``third_pass.rst``
+   * - third pass, run 2, clock tree, chains as stitched before placement
+     - clock tree
+     - 3.8
+     - 0
+     - -4.8
+     - 
+     - 
+     - 
+     - ``third_pass.rst``
+   * - third pass, run 2, global route (stopped while overflowing)
+     - global route
+     - 
+     - 
+     - 
+     - not cleared
+     - 
+     - 
+     - ``third_pass.rst``
+   * - third pass, run 4, fence cells spread by a second global placement
+     - placement
+     - 55.6
+     - 0
+     - -58.7
+     - 
+     - 
+     - 18,471
+     - ``third_pass.rst``
+   * - third pass, run 4, clock tree with chains stitched again
+     - clock tree
+     - 1.1
+     - 0
+     - -9.6
+     - 
+     - 
+     - 19,638
+     - ``third_pass.rst``
+   * - third pass, run 4, global route repaired
+     - global route
+     - 6.5
+     - 0
+     - 2.8
+     - 0
+     - 
+     - 19,691
+     - ``third_pass.rst``

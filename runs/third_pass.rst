@@ -1,0 +1,175 @@
+Third pass
+==========
+
+This pass attacked the causes that the second pass's router markers and congestion map
+pointed to: the packed row file fence, the padding of every cell, the loop-filter bus
+packed over the north half of the die, and the hold cells on scan links. It started
+from the same synthesized netlist (84,097 cells), with a new floorplan, placement and
+clock tree stage, and reached global routing with no overflow and timing met. Placement
+ran with eight threads except where noted, the clock tree and global route with eight.
+
+Floorplan
+---------
+
+``flow/floorplan.tcl`` now fences the row file at 11.5% of the core (3,767 um2, from
+(139.97, 100.98) to (219.24, 148.50) um), over the full height of the band north of the
+banks, so that its long west side faces the vertical filter. A strip of 4 um stays free
+at the east edge for the bus's second stage.
+
+The bus pins now run over the full height of the west and east edges, bit ``i`` of
+``bus_in`` and ``bus_out`` at the same height, from y = 3.08 to 146.50 um. Bits at the
+height of the bank row take M6, because the banks block M1 to M4 there, and skip the M6
+supply straps. The others take M4::
+
+   Row file fence (139.97 100.98) to (219.24 148.50): 3767 um2, 11.5% of the core, 9199 cells
+   Bus pins from y 3.080 to 146.500 um, M4 413 M6 115
+
+Placement
+---------
+
+Four placement runs led to the placement that was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 1
+     - Fence and pins as above, the 1,056 bus registers placed beside their pins and held
+       through global placement, global placement at a density of 0.6 without padding,
+       three sites of padding on each side of every fence cell in legalization
+     - ``DPL-0017`` on ``u_rowfile/_15916_`` after 1,037 s. The padded fence cells lay
+       in clusters beyond the legalizer's default reach of 27 um.
+   * - 2
+     - Legalizer reach over the whole fence
+     - Legal, SS setup +55.6 ps with ideal clocks. The fence's cells sat in its west half
+       at 55 to 65% per 10 um window and its east third was empty. The clock tree stage
+       on it added 6,151 hold cells, and global routing overflowed (below).
+   * - 3
+     - A second global placement of the fence's cells alone, four sites of padding,
+       straight after the main one (ten threads)
+     - SS setup -0.7 ps. The fence was even at about 30% after the second global
+       placement, but the legalizer, after the tie and repair steps, moved its cells by
+       10 um on average and packed them along the fence's edges at up to 63%.
+   * - 4
+     - The same second global placement, moved to just before legalization
+     - Kept. SS setup +55.6 ps, FF hold -58.7 ps (repaired by the tree stage), 87,521
+       cells and 4,252 taps, 56% utilization. The legalizer moved cells by 0.2 um on
+       average and added 3% to the wire length.
+
+The cause of run 3's packing was found by trying the legalizer on the saved database:
+legalizing that database directly gave the same packing, while a second global
+placement of the fence immediately ahead of legalization in the same session gave an
+even fence. The script therefore runs the two steps together.
+
+Cell share of each 10 um window of the fence, placed database of run 4
+(``flow/density_map.tcl``)::
+
+      y \ x   140  150  160  170  180  190  200  210
+      141.0    26   28   32   24   27   29   22    1
+      131.0    27   27   27   27   28   26   28   17
+      121.0    27   29   26   28   25   26   31   25
+      111.0    26   27   27   26   27   28   27   25
+      101.0    31   35   35   34   37   36   36   27
+   density: densest window 37.0%
+
+The second pass's fence, after its clock tree, for comparison::
+
+      y \ x   147  157  167  177  187  197  207  217
+      146.6    95   98   48   18   18   92   98   98
+      136.6    89   69    9   25   12   35   93   99
+      126.6    65   18    7   42   16    9   70   78
+      116.6    93   85   22   21   15   73   98   99
+   density: densest window 98.6%
+
+Outside the fence no cell is padded. Over the whole core after the clock tree, the
+densest windows are at the south edge under the window manager and the command unit
+(70 to 81%), and the north-west corner beside the bus's first stage is almost empty.
+
+Clock tree and scan links
+-------------------------
+
+``flow/scan_restitch.tcl`` stitches chains 0 to 14 again after the tree is built. Each
+chain keeps its flops, and they follow in order of falling clock arrival at SS, each
+step taking the nearest flop within 5 ps of the latest arrival left. Synchronizer first
+stages stay ahead of their second stages, a flop with less than 50 ps of setup slack at
+its output keeps its old successor, and links longer than 50 um get buffers. Chain 15
+on ``pclk`` is left as it is. The clk links grew from 58,540 um to 69,776 um, and the
+links on which the next flop is clocked more than 5 ps later fell from 1,730 to 42.
+
+.. list-table:: Hold cells added by the clock tree stage
+   :header-rows: 1
+
+   * - Database
+     - clk scan / data / other
+     - pclk
+     - both
+     - Total
+     - SS setup after (ps)
+     - FF hold after (ps)
+   * - run 2, chains as stitched before placement
+     - 5,627 (not split)
+     - 410
+     - 114
+     - 6,151
+     - +3.8
+     - -4.8
+   * - run 4, chains stitched again
+     - 372 / 1,683 / 657
+     - 410
+     - 114
+     - 3,236
+     - +1.1
+     - -9.6
+
+A trial on the second pass's placement, with the same procedure, gave 5,845 hold cells
+before and 2,972 after, 3,198 and 382 of them on scan links. With the 2,415 cells of
+the early pclk repair, the design holds 5,651 HB cells after the tree, against 8,261
+hold cells in the second pass, and 94,438 cells in all. After the repair at global route
+it holds 6,079 HB cells. The repair reported 18 inserted hold buffers, and where the
+other 410 came from was not traced.
+
+Global route
+------------
+
+On run 2's placement, global routing still overflowed after ten extra rounds, and the
+router kept taking the row file's slot and skid clock nets off their non-default rule
+to relieve the fence. It was stopped after about 30 minutes. A short diagnostic route
+of the same database showed the same nets.
+
+On run 4's placement, global routing had no overflow on any layer::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              666314        337835           50.70%             0 /  0 /  0
+   M3              959234        342542           35.71%             0 /  0 /  0
+   M4              738571        297608           40.30%             0 /  0 /  0
+   M5              758326         98672           13.01%             0 /  0 /  0
+   M6              544177        232957           42.81%             0 /  0 /  0
+   M7              549924         21232            3.86%             0 /  0 /  0
+   Total          4216546       1330846           31.56%             0 /  0 /  0
+
+The repair at global route then ran in full, in the release path again: 31 buffers for
+20 slew misses, 24 cells resized and 18 hold buffers. Pin access took 8.5 minutes and
+the whole stage 1,344 s::
+
+   5_groute ss setup: worst slack -122.3 ps, total negative slack -2317.1 ps
+   5_groute_repaired ss setup: worst slack 6.5 ps, total negative slack 0.0 ps
+   5_groute_repaired ss hold: worst slack 13.1 ps, total negative slack 0.0 ps
+   5_groute_repaired ff hold: worst slack 2.8 ps, total negative slack 0.0 ps
+
+The worst path before repair ran from ``u_window/u_request/fill_ptr[1]`` through a
+buffer tree of 170 loads to the bank address registers, as in the first pass.
+
+Port registers on ``clk`` lie up to 52.5 ps from the mean arrival at SS on the global
+route estimates, 154 of them over the 50 ps bar. The farthest is
+``u_bus_pipe/bus_out[522]``, in the second stage's column at the east edge, the point
+of the die farthest from the clock pin. At the clock tree stage the worst was 29.3 ps.
+This is open.
+
+Own checks on the placed database
+---------------------------------
+
+The floorplan and scan check passed on all 24 items, the region check passed (11.50%
+of the core, no row file cell outside, the vertical filter abutting the fence), and
+the SLVT share was 22.01% of 87,521 cells.
