@@ -133,10 +133,11 @@ the edge, from the block's lower left corner.
      - 89.676
      - 0.096
 
-The loop-filter bus pins move in the next floorplan. Bit ``i`` of ``bus_in`` and bit
-``i`` of ``bus_out`` will still sit at the same height, but the 528 bits will be spread
-over the full height of the west and east edges, on M4 and M6. Take their heights and
-layers from the pin map of the release views, not from this table.
+The floorplan of the third pass moved the loop-filter bus pins. Bit ``i`` of
+``bus_in`` and bit ``i`` of ``bus_out`` still sit at the same height, but the 528 bits
+are spread from y = 3.08 to 146.50 um, on M6 at the bank row's height (115 bits) and on
+M4 elsewhere (413 bits). Take their heights and layers from the pin map of the release
+views, not from this table.
 
 The LEF obstructs M1 to M7 over the whole outline, because the block's own signals use
 every track there. You must not route across the block on those layers. M8 and M9 hold

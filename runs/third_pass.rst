@@ -165,7 +165,24 @@ Port registers on ``clk`` lie up to 52.5 ps from the mean arrival at SS on the g
 route estimates, 154 of them over the 50 ps bar. The farthest is
 ``u_bus_pipe/bus_out[522]``, in the second stage's column at the east edge, the point
 of the die farthest from the clock pin. At the clock tree stage the worst was 29.3 ps.
-This is open.
+
+The clock path of that register, read on the global route database, runs through the
+free-running register tree, which the tree builder delays by a chain of nine
+balancing buffers (about 185 ps), and then through a leaf buffer that takes 69 ps,
+against about 40 ps for a leaf elsewhere, because its input wire from the parent
+(13 leaves, 27.5 fF) runs along the edge::
+
+        13   27.5   37.2   37.8  467.9 ^ clkbuf_3_6_0_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+        12    6.9   21.8   69.0  536.9 ^ clkbuf_leaf_44_clk_regs/Y (BUFx8_ASAP7_75t_L)
+                  21.9    0.7  537.6 ^ u_bus_pipe/bus_out[522]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+A trial on a copy of the global route database gave the 22 leaf buffers of port
+registers more than 45 ps after the mean the next drive (BUFx12f). It made the spread
+worse, 58.7 ps with 230 registers over, because the larger inputs slowed their
+parents, so it was not kept. The figure that counts is the sign-off command's on the
+extracted routing, which no run has measured for this layout yet. If it is over the
+bar, the next step is to split the long leaf wires of the edge columns before hold
+repair, so that the column's leaves sit as close to their parent as elsewhere.
 
 Own checks on the placed database
 ---------------------------------

@@ -8,27 +8,26 @@ size from the current picture. It is one flat ASAP7 block at 1.0 GHz with eight
 256 x 64 SRAM banks, an APB4 register port on its own 200 MHz clock, and a 528-bit
 loop-filter bus of a neighbouring block that crosses it through two register stages.
 
-![Layout of the second pass after the 0th detailed-route iteration, M2 to M7 over the cell outlines; the eight banks lie in the middle row and the row file fence in the north-east](runs/6_final_layout.png)
+![Placement of the third pass, cells coloured by unit: the window manager (red) around and under the bank row (dark grey), the command unit (orange) in the south-west, the APB registers and configuration shadow (brown, yellow) in the south-east, the horizontal filter (green), the vertical filter (blue), the row file (purple) in its framed fence in the north-east, and the bus registers (cyan) in columns at the west and east edges](runs/place_layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit 1f472f5. In the second
-pass (`runs/second_pass.rst`), every stage was built from an empty `build/` with the
-make targets, and `make signoff GROUTE_REPAIR=0 DROUTE_END_ITER=0` then finished the
-layout and ran the sign-off command and the own checks. Detailed routing has not
-converged, so the GDS carries router violations and shorts: that pass stopped the
-router after its 0th iteration, with 84,506 violations, to fit the time at hand, and
-skipped the repair at global route. The first pass had reached 7,060 violations after
-two iterations (`runs/first_pass.rst`). `signoff/pending` lists every check that fails,
-with its figure. Figures below name the run that gave them.
+The design is **not signed off**. The RTL is frozen at commit 1f472f5. The last run of
+`make signoff` is the second pass (`runs/second_pass.rst`), whose detailed route was
+stopped after its 0th iteration with 84,506 violations, and `signoff/pending` lists
+every check that failed in it, with its figure. The third pass (`runs/third_pass.rst`)
+changed the floorplan, placement and clock tree at the causes that pass showed, and
+reached global routing with no overflow and timing met after repair (SS setup +6.5 ps,
+FF hold +2.8 ps). Its detailed route had not finished when this was written, so no
+sign-off run has judged it. Figures below name the run that gave them.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | -193.7 ps, 172 of 30,543 endpoints, on the second pass without repair at global route (sign-off command, extracted); best: -32.1 ps, 15 endpoints, on the first pass's two-iteration route | `runs/second_pass.rst`, `runs/first_pass.rst` |
-| Hold at FF | >= 0 | -68.6 ps, 461 endpoints, on the second pass (sign-off command); best: -11.9 ps, 18 endpoints, on the first pass; 8,261 hold cells in the second pass, 2,416 of them placed before the tree | `runs/second_pass.rst`, `runs/first_pass.rst` |
-| Port register skew | within 50 ps of the mean | 43.7 ps worst on clk at SS, 0 of 1,539 port registers over; pclk 7.2 ps | `make signoff`, second pass (routed tree, extracted) |
+| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | -193.7 ps, 172 of 30,543 endpoints, on the second pass without repair at global route (sign-off command, extracted); best: -32.1 ps, 15 endpoints, on the first pass's two-iteration route; third pass at global route +6.5 ps after repair (estimate) | `runs/second_pass.rst`, `runs/first_pass.rst`, `runs/third_pass.rst` |
+| Hold at FF | >= 0 | -68.6 ps, 461 endpoints, on the second pass (sign-off command); best routed: -11.9 ps, 18 endpoints, on the first pass; third pass at global route +2.8 ps (estimate), with 6,079 HB cells against the second pass's 8,261 | `runs/second_pass.rst`, `runs/first_pass.rst`, `runs/third_pass.rst` |
+| Port register skew | within 50 ps of the mean | 43.7 ps worst on clk at SS, 0 of 1,539 port registers over; pclk 7.2 ps (second pass, extracted); third pass at global route 52.5 ps, 154 of 1,545 over (estimate) | `make signoff`, second pass; `runs/third_pass.rst` |
 | APB clock | 200 MHz | met in the same runs | `make signoff`, second pass |
-| Routing | no overflow, no violation | second pass: overflow 1,862 edges, 84,506 router violations after the 0th iteration; first pass: overflow 0, 7,060 after two iterations | `runs/second_pass.rst`, `runs/first_pass.rst` |
+| Routing | no overflow, no violation | third pass: overflow 0 (31.6% of tracks, M2 the fullest at 50.7%), detailed route unfinished; second pass: overflow 1,862 edges, 84,506 router violations after the 0th iteration; first pass: overflow 0, 7,060 after two iterations | `runs/third_pass.rst`, `runs/second_pass.rst`, `runs/first_pass.rst` |
 | Slew | <= 320 ps | 1,244 pins over at SS, worst 631 ps, on the second pass | `make signoff`, `runs/second_pass.rst` |
 | 16 x 16 luma block, resident | <= 240 cycles | 213 cycles | bench run `test=workload` under `signoff --only lock,design,bench` |
 | Primed strip throughput | >= 2.0 samples per cycle | 2.000 (lowest of vertical ratios 1, 1/2, 1/8) | same |
@@ -38,12 +37,12 @@ with its figure. Figures below name the run that gave them.
 | Crossings | every crossing listed | every crossing listed, on the final netlist | `make signoff`, second pass |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | 99.72% lines, 99.57% branches | `signoff --only coverage` |
-| Cell count | about 50,000 placed | 84,097 synthesized; 86,934 placed and 96,248 after the clock tree in the second pass, plus 4,252 taps | `signoff --only size`, `runs/second_pass.rst` |
+| Cell count | about 50,000 placed | 84,097 synthesized; 87,521 placed and 94,438 after the clock tree in the third pass (96,248 in the second), plus 4,252 taps | `signoff --only size`, `runs/third_pass.rst` |
 | Outline | 3:2 from 52% starting utilization | die 224.37 x 149.58 um, core inset 1.08 um, 52.0% | floorplan stage |
-| Row file region | <= 12% of the core, next to the vertical filter | 7.05%, every cell inside | `runs/region_fence.rst` (`make region`) |
-| SLVT share | <= 35% of cells | 22.81% | `make vt` on the placed database |
+| Row file region | <= 12% of the core, next to the vertical filter | 11.50%, every cell inside, the vertical filter abutting it, densest 10 um window 37% | `make region` on the third pass's placed database, `runs/third_pass.rst` |
+| SLVT share | <= 35% of cells | 22.01% of 87,521 cells | `make vt` on the third pass's placed database |
 | Scan | 16 chains, 15 on clk and 1 on pclk | 15 x 950 and 649 flops, 14,899 in all, shifted through the final netlist | `make signoff` (scan-sim), second pass |
-| Early sign-off | constraints and taps | SIGNOFF PARTIAL, 5 of 5 groups pass | `make early` |
+| Early sign-off | constraints and taps | SIGNOFF PARTIAL, 5 of 5 groups pass | `make early` on the third pass's placed database |
 | Static IR drop, power | <= 3% per rail | VDD 0.56%, VSS 1.43%, 66.2 mW on the bench workload (estimates, because the banks' power is only what their Liberty and the specification's figure per bank give) | `make signoff`, second pass |
 | DRC, LVS, antennas | clean | DRC 4,191 violations in 18 of 21 rule groups, LVS 1,941 shorts, antennas clean (the kit has no antenna rules) | `make signoff`, second pass |
 
@@ -54,22 +53,22 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 
 ## What is open
 
-- Detailed routing does not converge. In the second pass the 0th iteration took 83
-  minutes at twelve threads and left 84,506 violations, 30,437 of the 50,785 markers in
-  and around the row file fence, whose cells are the only unpadded ones and fill 81-88%
-  of its densest windows. The next floorplan widens the fence towards the 12% of the
-  core that the specification allows (it uses 7.05%) and pads its cells.
-- Global routing overflows on the padded placement (1,862 edges after two extra
-  rounds), and its repair was skipped in the second pass (`GROUTE_REPAIR=0`), so the
-  routed database carries the setup and hold misses of global route.
-- The floorplan check of the second pass failed on one item: its placed database held
-  no routing-layer setting. Placement now sets the routing stage's layers, which no
-  full pass has run with yet.
-- The ECO stage (`make eco`) and the hand-off views (`make views`) were not run on a
-  routed database yet.
-- About 70% of the 8,261 hold cells lie on scan links, whose misses come from skew
-  between neighbouring flops on different leaves. Stitching the chains along the
-  tree's leaves after the tree is built has not been tried.
+- Detailed routing has not converged on any pass. The third pass's route was started on
+  a database with no overflow and met timing; its progress is in `runs/third_pass.rst`.
+  The ECO stage, finishing, the sign-off command and the hand-off views then have to run
+  on it, from a clean checkout, in one `make signoff`.
+- Until then the sign-off figures are the second pass's: setup, hold, slew, clock pin
+  slew, DRC and LVS fail there (`signoff/pending`).
+- At global route of the third pass, the bus's second stage at the east edge is clocked
+  up to 52.5 ps after the mean, over the 50 ps port bar, through a long leaf wire on the
+  free-running tree. Resizing those leaf buffers made it worse. The extracted figure is
+  not known yet.
+- Not changed yet: the row file's read path (the worst setup path of the second pass
+  met at global route without a change), the clock gates' placement ahead of the tree,
+  and the 2,698 tie cells and 115 constant flip-flops that keeping every module costs
+  (`doc/design_review.rst`, C5, C8, C9).
+- The hand-off views were tried on the second pass's routed database only
+  (`runs/region_check.rst`, `doc/integration.rst`).
 - The two uncovered branches cannot be reached by a legal command at `LANES` = 2
   (`tb/README.rst`).
 - Timing, power and IR drop that involve the SRAM banks rest on a typical-only Liberty
@@ -84,9 +83,9 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 | `make bench` | `signoff run signoff/rpr.toml --only lock,design,bench` |
 | `make sim` | the bench in Verilator without the sign-off command |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
-| `make cts route finish` | clock tree, routing and finishing stages (`DROUTE_END_ITER` limits the detailed route) |
-| `make eco` | timing ECO on the routed database; `make finish FINISH_INPUT=5_eco.odb` finishes from it |
-| `make views` | hand-off views: LEF, Liberty at SS and FF, netlists, SPEF, SDC and GDS |
+| `make cts route eco finish` | clock tree, routing, timing ECO and finishing stages (`DROUTE_END_ITER` limits the detailed route) |
+| `make eco` | timing ECO on the routed database, which finishing starts from (`FINISH_INPUT=5_route.odb` skips it) |
+| `make views` | hand-off views: LEF, Liberty at SS and FF, netlists, SPEF, SDC, GDS, pin map and manifest |
 | `make model` | the Murphi models of the window protocol (needs the `rumur` package) |
 | `make cases` | regenerate the test cases from the reference model |
 | `make signoff` | every stage to the GDS, then `signoff run signoff/rpr.toml --record` and the own checks (scan shift, four-state run, region, SLVT share, floorplan and scan) |
