@@ -190,3 +190,69 @@ Own checks on the placed database
 The floorplan and scan check passed on all 24 items, the region check passed (11.50%
 of the core, no row file cell outside, the vertical filter abutting the fence), and
 the SLVT share was 22.01% of 87,521 cells.
+
+Detailed route
+--------------
+
+The detailed route started from the repaired global route database at twelve threads,
+with up to 64 iterations. Pin access took 6 minutes. The 0th iteration took 65.6
+minutes, peaked at 31.4 GB and left 38,647 violations, about as many as the first
+pass's 39,507::
+
+   [INFO DRT-0199]   Number of violations = 38647.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0      0   2042      0    361      0    297      0     38      0      9      0      0
+   Metal Spacing      235      0    870      0   2045      0   1057      0    200      0     38      0      2
+   Recheck             31      0   5956      0   3802      0   1150      0    330      0     80      0     10
+   Short                0      1   3676    148    802     32    766     69    180     28    276      7      1
+   eolKeepOut           0      0  10368      0   1264      0   1267      0    141      0     54      0      0
+
+Over half of them are on M2, led by end-of-line keep-outs (10,368), and M2 is also the
+fullest layer at global route (50.7% of its tracks after the quarter that the
+adjustment keeps free). The row file fence no longer stands out in the counts by
+layer, but the router writes its marker file only at the end, so where the markers
+lie was not read.
+
+The route was still in its 1st iteration, at 20% after 20 minutes, when the session's
+time ran out, and it was stopped there, so this pass has no routed database. A 1st
+iteration at that rate takes about 100 minutes.
+
+Global route with more of M2 kept free
+--------------------------------------
+
+Because M2 carried most of the markers, global routing of the same clock tree database
+was tried again with more of M2 kept free for the detailed router, without the
+stage's pin access step and without repair (three threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M2 kept free
+     - Overflow
+     - M2 demand (used share)
+     - M4
+     - M6
+     - All layers
+   * - 25% (the route above)
+     - 0
+     - 337,835 (50.7%)
+     - 40.3%
+     - 42.8%
+     - 31.6%
+   * - 40%
+     - 0
+     - 288,408 (55.6%)
+     - 43.9%
+     - 46.2%
+     - 33.0%
+   * - 50%
+     - 0
+     - 259,417 (58.7%)
+     - 46.2%
+     - 48.0%
+     - 34.1%
+
+Half of M2 kept free moves 23% of the M2 wiring to M3, M4 and M6 with no overflow.
+``flow/routing_layers.tcl`` now keeps half of M2 free, which the second pass's padded
+placement could not afford. Whether that lowers the detailed router's M2 markers has to
+be seen in the next detailed route.

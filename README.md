@@ -16,8 +16,10 @@ stopped after its 0th iteration with 84,506 violations, and `signoff/pending` li
 every check that failed in it, with its figure. The third pass (`runs/third_pass.rst`)
 changed the floorplan, placement and clock tree at the causes that pass showed, and
 reached global routing with no overflow and timing met after repair (SS setup +6.5 ps,
-FF hold +2.8 ps). Its detailed route had not finished when this was written, so no
-sign-off run has judged it. Figures below name the run that gave them.
+FF hold +2.8 ps). Its detailed route left 38,647 violations after the 0th iteration, over half
+of them on M2, and was stopped in the 1st iteration when the session's time ran out, so
+no sign-off run has judged it. Global routing now keeps half of M2 free, which that
+placement allows without overflow. Figures below name the run that gave them.
 
 ## Targets and measured results
 
@@ -27,7 +29,7 @@ sign-off run has judged it. Figures below name the run that gave them.
 | Hold at FF | >= 0 | -68.6 ps, 461 endpoints, on the second pass (sign-off command); best routed: -11.9 ps, 18 endpoints, on the first pass; third pass at global route +2.8 ps (estimate), with 6,079 HB cells against the second pass's 8,261 | `runs/second_pass.rst`, `runs/first_pass.rst`, `runs/third_pass.rst` |
 | Port register skew | within 50 ps of the mean | 43.7 ps worst on clk at SS, 0 of 1,539 port registers over; pclk 7.2 ps (second pass, extracted); third pass at global route 52.5 ps, 154 of 1,545 over (estimate) | `make signoff`, second pass; `runs/third_pass.rst` |
 | APB clock | 200 MHz | met in the same runs | `make signoff`, second pass |
-| Routing | no overflow, no violation | third pass: overflow 0 (31.6% of tracks, M2 the fullest at 50.7%), detailed route unfinished; second pass: overflow 1,862 edges, 84,506 router violations after the 0th iteration; first pass: overflow 0, 7,060 after two iterations | `runs/third_pass.rst`, `runs/second_pass.rst`, `runs/first_pass.rst` |
+| Routing | no overflow, no violation | third pass: overflow 0 (31.6% of tracks, M2 the fullest at 50.7%), 38,647 router violations after the 0th iteration, route stopped in the 1st; second pass: overflow 1,862 edges, 84,506 router violations after the 0th iteration; first pass: overflow 0, 7,060 after two iterations | `runs/third_pass.rst`, `runs/second_pass.rst`, `runs/first_pass.rst` |
 | Slew | <= 320 ps | 1,244 pins over at SS, worst 631 ps, on the second pass | `make signoff`, `runs/second_pass.rst` |
 | 16 x 16 luma block, resident | <= 240 cycles | 213 cycles | bench run `test=workload` under `signoff --only lock,design,bench` |
 | Primed strip throughput | >= 2.0 samples per cycle | 2.000 (lowest of vertical ratios 1, 1/2, 1/8) | same |
@@ -53,8 +55,9 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 
 ## What is open
 
-- Detailed routing has not converged on any pass. The third pass's route was started on
-  a database with no overflow and met timing; its progress is in `runs/third_pass.rst`.
+- Detailed routing has not converged on any pass. The third pass's route started on a
+  database with no overflow and met timing, left 38,647 violations after its 0th
+  iteration (65.6 minutes, 31.4 GB at twelve threads) and was stopped in its 1st.
   The ECO stage, finishing, the sign-off command and the hand-off views then have to run
   on it, from a clean checkout, in one `make signoff`.
 - Until then the sign-off figures are the second pass's: setup, hold, slew, clock pin
