@@ -10,7 +10,7 @@ KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 PLACED_DB ?= build/flow/3_place.odb
 
-.PHONY: all lint bench mutants coverage early region vt test ci signoff signoff-run clean
+.PHONY: all lint bench mutants coverage early region vt test ci signoff signoff-run release clean
 
 all: lint bench
 
@@ -68,7 +68,8 @@ ci:
 test: ci
 
 # Rebuild every stage to the GDS, then run the sign-off command and the own
-# checks on the final database. Every step runs even if an earlier one fails.
+# checks on the final database: the region and SLVT checks read it in place
+# of the placed one. Every step runs even if an earlier one fails.
 FINAL_DB = build/flow/6_final.odb
 SIGNOFF_STEPS := signoff-run scan-sim xsim region vt floorplan-check
 
@@ -76,8 +77,9 @@ signoff: finish
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: running $$step"; \
+	  case $$step in region|vt) final_db="PLACED_DB=$(FINAL_DB)";; *) final_db="";; esac; \
 	  if $(MAKE) --no-print-directory $$step SCAN_DB=$(FINAL_DB) SCAN_CHAINS=build/flow/reports/scan_chains_cts.txt \
-	     XSIM_NETLIST=build/checks/final/rpr_final.v; \
+	     XSIM_NETLIST=build/checks/final/rpr_final.v $$final_db; \
 	  then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
@@ -87,6 +89,12 @@ signoff: finish
 
 signoff-run: finish
 	signoff run signoff/rpr.toml --record
+
+# Release: the hand-off views from the signed-off database, then the sign-off
+# command with the release bars. Its rebuilt check compares the committed
+# Liberty views with the ones that this target has just built.
+release: views
+	signoff run signoff/rpr.toml --release
 
 # final netlist for the four-state run
 build/checks/final/rpr_final.v: $(FINAL_DB) scripts/scan_sim/write_netlist.tcl
