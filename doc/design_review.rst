@@ -246,15 +246,21 @@ that the data showed and what was done. The run records hold the figures.
        was skipped.
      - medium
      - With no overflow it ran in full (slew, setup and hold) within the 1,344 s stage.
-     - ``runs/third_pass.rst``
+       In the fifth pass, with 40 ps of setup and 10 ps of hold margin, the routed
+       database missed SS setup by 12.2 ps and FF hold by 0.5 ps at one endpoint each,
+       and had 121 pins over the slew limit that the estimates had not shown. The ECO
+       stage repairs them, but its route goes over the whole die again and was stopped
+       for time. Open.
+     - ``runs/third_pass.rst``, ``runs/fifth_pass.rst``
    * - C8
      - Clock pin slew reached 61.8 ps at TT on row file slot registers.
      - low
      - On the fourth pass's global route, 11 register clock pins were over 60 ps at TT,
        25 to 42 um from their leaf drivers around the banks. Every register more than
        20 um from its leaf driver now gets a buffer of its own, and a trial left none
-       over (worst 33.3 ps). Open until a sign-off run measures it.
-     - ``runs/fourth_pass.rst``, sign-off command, ``clocks``
+       over (worst 33.3 ps). The sign-off run of the fifth pass's routed database
+       passed the clocks check: clock pin slew 28.9 ps, port register skew 35.6 ps.
+     - ``runs/fourth_pass.rst``, ``runs/fifth_pass.rst``
    * - C9
      - Keeping every module costs 2,698 tie cells and 115 constant flip-flops.
      - low
@@ -264,11 +270,13 @@ that the data showed and what was done. The run records hold the figures.
    * - C10
      - 18 checks failed only on stale rows of ``signoff/pending``.
      - medium
-     - The rows were removed. Each remaining row names the run that measured it.
-     - ``signoff/pending``
+     - The rows were removed. Each remaining row names the run that measured it: after
+       the fifth pass, slack and electrical, the only checks open in its sign-off run.
+     - ``signoff/pending``, ``runs/fifth_pass.rst``
    * - C11
      - The layout picture showed every metal and could not be read.
      - low
      - The README shows the placement coloured by unit, with the banks, the fence and
-       the bus registers (``flow/layout_image.py``).
-     - ``runs/place_layout.png``
+       the bus registers (``flow/layout_image.py``). The fifth pass's routed picture is
+       ``runs/fifth_pass_routed.png``.
+     - ``runs/place_layout.png``, ``runs/fifth_pass_routed.png``

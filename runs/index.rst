@@ -270,3 +270,21 @@ A dash means that the stage did not measure the figure.
      - 
      - 19,742
      - ``fourth_pass.rst``
+   * - fifth pass, detailed route (clock tree and global route of the row above)
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 0 router markers after the 4th iteration
+     - 
+     - ``fifth_pass.rst``
+   * - fifth pass, routed database before the ECO, finished, sign-off command
+     - final (SIGNOFF OPEN)
+     - -12.2
+     - -12.2
+     - -0.5
+     - 0
+     - 0 (deck)
+     - 19,742
+     - ``fifth_pass.rst``
