@@ -87,14 +87,16 @@ signoff: finish
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+SIGNOFF_FLAGS ?=
 signoff-run: finish
-	signoff run signoff/rpr.toml --record
+	signoff run signoff/rpr.toml --record $(SIGNOFF_FLAGS)
 
-# Release: the hand-off views from the signed-off database, then the sign-off
-# command with the release bars. Its rebuilt check compares the committed
-# Liberty views with the ones that this target has just built.
+# Release: the hand-off views from the final database, then every step of
+# make signoff with the release bars added to the sign-off command. Its
+# rebuilt check compares the committed Liberty views with the ones that this
+# target has just built, so commit those first (doc/release.rst).
 release: views
-	signoff run signoff/rpr.toml --release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # final netlist for the four-state run
 build/checks/final/rpr_final.v: $(FINAL_DB) scripts/scan_sim/write_netlist.tcl

@@ -9,4 +9,5 @@ Flutemouth-RPR
    window
    cdc
    integration
+   release
    design_review

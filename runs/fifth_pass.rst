@@ -181,6 +181,21 @@ The project's own checks ran on the same final database:
 
 ``make signoff`` now runs the region and SLVT checks on the final database.
 
+Hand-off views tried on this database
+-------------------------------------
+
+``make views`` ran in the same clone on the finished database before the ECO (``-o``
+kept ``make`` from rebuilding the ECO stage that it depends on). The slow session took
+220 s (2.3 GB), the fast one 164 s (1.9 GB), each with one corner loaded, and
+``flow/views_check.tcl`` passed all its items (0 failed): the LEF has the signal pins
+on the outline (M4 826, M5 628, M6 230, none off the edge), VDD and VSS on M8 and M9,
+obstructions over the whole block on M1 to M7; each Liberty names its generator and
+has 2,439 arcs from ``clk`` and 140 from ``pclk``, 1,631 of 1,699 pins timed. The
+clock-to-output delay of ``bus_out[0]`` is 538 ps at SS and 337 ps at FF at the
+smallest load, so the fast view does not carry the slow corner's delays. These views
+are a trial only: they come from a database that is not signed off, and none of them
+is committed.
+
 Next run
 --------
 

@@ -93,7 +93,7 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 | `make model` | the Murphi models of the window protocol (needs the `rumur` package) |
 | `make cases` | regenerate the test cases from the reference model |
 | `make signoff` | every stage to the GDS, then `signoff run signoff/rpr.toml --record` and the own checks (scan shift, four-state run, region and SLVT share on the final database, floorplan and scan) |
-| `make release` | the hand-off views from the final database, then `signoff run signoff/rpr.toml --release` |
+| `make release` | the hand-off views from the final database, then every step of `make signoff` with `--release` added to the sign-off command (`doc/release.rst`) |
 
 The tools needed are OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys
 with its slang front end, Verilator, Icarus Verilog, Python 3 with NumPy, KLayout, and
@@ -115,4 +115,5 @@ and a route cannot be resumed once stopped (`runs/fourth_pass.rst`,
 - `doc/window.rst` and `doc/cdc.rst`: the window protocol and the clock-domain crossings.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `doc/integration.rst`: notes for chip integration.
+- `doc/release.rst`: the state of release 1.0 and how a release is made.
 - `runs/`: records of the runs that decided something.
