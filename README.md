@@ -70,9 +70,10 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
   met at global route without a change), the clock gates' placement ahead of the tree
   (far clock pins get buffers of their own instead), and the 2,698 tie cells and 115 constant flip-flops that keeping every module costs
   (`doc/design_review.rst`, C5, C8, C9).
-- The hand-off views were tried on the second pass's routed database only
-  (`runs/region_check.rst`, `doc/integration.rst`); `make release` builds them and runs
-  the sign-off command with the release bars, and has not run yet.
+- The hand-off views were tried on the second pass's routed database and on the fifth
+  pass's before its ECO (`runs/region_check.rst`, `runs/fifth_pass.rst`), not yet on a
+  signed-off one, so none is committed. `make release` builds them and runs every step
+  of `make signoff` with the release bars, and has not run yet (`doc/release.rst`).
 - The two uncovered branches cannot be reached by a legal command at `LANES` = 2
   (`tb/README.rst`).
 - Timing, power and IR drop that involve the SRAM banks rest on a typical-only Liberty
