@@ -1,4 +1,20 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, by threshold-voltage swaps only
+#
+# The kit's L, R and SL variants of a cell have the same outline, pins and
+# metal, and differ only in their threshold-voltage layers. Swapping a cell to
+# another variant therefore leaves every routed wire as it is, and the stage
+# needs no second detailed route. An ECO that inserts buffers does: on this
+# design its detailed route went over the whole die again, and one such route
+# stopped after 2.5 hours with DRT-1231 (a flip-flop pin without an access
+# point in the 2nd iteration).
+#
+# The stage repairs, in this order and at the corners of the flow:
+#   1. slew: the driver of each net over the slew limit goes to SL;
+#   2. setup at SS: each cell on a failing path goes to SL;
+#   3. hold at FF: cells on a failing path go one step slower (SL to L, L to
+#      R), from the end of the path, while the setup slack stays positive.
+# It fails if timing at any corner ends worse than before, and reports what is
+# still open.
 
 set stage_input 5_route.odb
 source flow/cts_corners.tcl
@@ -10,42 +26,30 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 
-# Extract the routed wires into a new SPEF, and stop if none was written,
-# because write_spef only notes an empty extraction.
-proc extract_spef {spef} {
-  file delete -force $spef
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
-  if {![file exists $spef]} {
-    error "extraction wrote no $spef"
-  }
-}
-
 # Extract the routed database in a session of its own (ECO_STEP=extract).
-# Extraction rewrites the router's patches in memory, and a later
-# detailed_route in the same session then finds nets that no longer reach
-# their pins.
 set route_spef $flow_out/5_route.spef
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
-  extract_spef $route_spef
+  file delete -force $route_spef
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $route_spef
+  if {![file exists $route_spef]} {
+    error "extraction wrote no $route_spef"
+  }
   puts "eco: extracted $flow_out/$stage_input into $route_spef"
   report_stage_time eco_extract
   exit
 }
 
+# ECO_DRY=1 runs the repair and reports it, and writes no database.
+set dry [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)}]
+
 # constraints
 set ::clock_tree_built 1
 read_constraints
 
-# ECO_STOP_BEFORE_DETAIL=1 is for trying the stage on a copy of the global
-# route database. Timing then comes from global route estimates, and the
-# stage stops before detailed routing and writes no database.
-set trial [expr {[info exists ::env(ECO_STOP_BEFORE_DETAIL)] && $::env(ECO_STOP_BEFORE_DETAIL)}]
-
 # Return {worst total} in ps for setup and hold at each corner, in
 # functional mode, as report_corners measures them.
 proc timing_figures {} {
-  set_case_analysis 0 [get_ports scan_en]
   set figures [dict create]
   foreach corner {ss ff} {
     set scene [sta::find_scene $corner]
@@ -56,33 +60,11 @@ proc timing_figures {} {
         [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
     }
   }
-  unset_case_analysis [get_ports scan_en]
   return $figures
 }
 
-# Read a SPEF for each corner. With several corners, read_spef without
+# Read the SPEF for each corner. With several corners, read_spef without
 # -corner would annotate one of them only.
-proc read_corner_spef {spef} {
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-  puts "eco: read $spef at ss and ff"
-}
-
-# Return the net name on each pin of a cell, in pin order.
-proc pin_nets {inst} {
-  lmap iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    expr {$net eq "NULL" ? "" : [$net getName]}
-  }
-}
-
-source flow/routing_layers.tcl
-
-# Estimate from the stored guides first, so that the resizer reroutes each
-# net that it changes. Without this, repair_timing on a routed database
-# stops with RSZ-0074. The extracted SPEF then replaces the estimates of
-# every net that the repair leaves alone.
 set routed_nets 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -90,199 +72,247 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $routed_nets nets have detailed routes"
-estimate_parasitics -global_routing
-if {$trial} {
-  puts "eco: trial run, timing from global route estimates"
-} elseif {$routed_nets == 0} {
+if {$routed_nets == 0} {
   error "$flow_out/$stage_input has no detailed routes"
-} elseif {![file exists $route_spef] || [file mtime $route_spef] < [file mtime $flow_out/$stage_input]} {
-  error "$route_spef is missing or older than $flow_out/$stage_input, run the extract step first"
-} else {
-  read_corner_spef $route_spef
 }
+if {![file exists $route_spef] || [file mtime $route_spef] < [file mtime $flow_out/$stage_input]} {
+  error "$route_spef is missing or older than $flow_out/$stage_input, run the extract step first"
+}
+foreach corner {ss ff} {
+  read_spef -corner $corner $route_spef
+}
+puts "eco: read $route_spef at ss and ff"
 
-# timing before the edit
+# Timing before the edit, in functional mode as the sign-off judges it.
 report_corners 5_eco_before
+set_case_analysis 0 [get_ports scan_en]
 set before_timing [timing_figures]
 
-# Record every cell's master, place and pin nets, to find later what the
-# repair changed.
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [pin_nets $inst]]
-}
-puts "eco: recorded [dict size $before_cells] cells"
-
-# repair slew, load and setup
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 3 -repair_tns 100
-puts "eco: repaired slew, load and setup"
-
-# Repair hold at both corners, with the HB delay cells freed for this step
-# only, because the resizer would take them for plain buffers elsewhere.
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 2
-set_dont_use $delay_cells
-puts "eco: repaired hold"
-
-# Hold every cell that the repair left as it was.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
+# The variant of a master at another threshold voltage, or "" if the kit
+# has none or the master is not a kit cell.
+proc vt_variant {master_name vt} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> base old]} {
+    return ""
   }
-  lassign [dict get $before_cells $name] master location
-  if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
-    lappend held $inst
+  set name $base$vt
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
   }
+  return $name
+}
+proc vt_of {master_name} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> vt]} {
+    return $vt
+  }
+  return ""
 }
 
-# Legalize with the held cells locked, so that only new and resized cells go
-# to new sites. If they leave no room, legalize again with all cells free,
-# and the nets of the cells that move are rerouted as well.
-join_fence
-foreach inst $held {
-  $inst setPlacementStatus LOCKED
+# The database instance of a cell named as the timer names it. The database
+# keeps the brackets of generated names escaped, so findInst would miss them.
+proc db_inst {name} {
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    return "NULL"
+  }
+  return [sta::sta_to_db_inst $cell]
 }
-set crowded [catch {detailed_placement} message]
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-if {$crowded} {
-  puts "eco: legalization with [llength $held] cells held failed ($message), legalizing with all cells free"
-  detailed_placement
-} else {
-  puts "eco: legalized with [llength $held] cells held"
-}
-check_placement -verbose
 
-# Count the cells that the ECO added, resized, moved and removed.
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name]} {
-    incr added
-    continue
+set swaps [dict create]
+proc swap_vt {inst_name vt reason} {
+  set inst [db_inst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
   }
-  lassign [dict get $before_cells $name] master location
-  if {[[$inst getMaster] getName] ne $master} {
-    incr resized
-  } elseif {[$inst getLocation] ne $location} {
-    incr moved
+  set old [[$inst getMaster] getName]
+  set new [vt_variant $old $vt]
+  if {$new eq "" || $new eq $old} {
+    return 0
   }
+  replace_cell $inst_name $new
+  dict set ::swaps $inst_name [list $old $new $reason]
+  return 1
 }
-set removed 0
-foreach name [dict keys $before_cells] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-set cell_summary "$added cells added, $resized resized, $moved moved, $removed removed"
-puts "eco: $cell_summary"
-set unchanged [expr {$added + $resized + $moved + $removed == 0}]
 
-# Destroy the wires of every net whose pins changed or moved, so that the
-# router routes those nets again and keeps the others.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set nets [pin_nets $inst]
-  if {[dict exists $before_cells $name]} {
-    lassign [dict get $before_cells $name] master location orient old_nets
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location
-        && [$inst getOrient] eq $orient && $nets eq $old_nets} {
+# Pins over the slew limit at either corner, as report_check_types lists them.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The cell that drives the net of a pin.
+proc driver_of {pin_name} {
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+    return [get_full_name [get_cells -of_objects $driver]]
+  }
+  return ""
+}
+
+# True if a cell drives a net of the clock network, which the ECO leaves
+# alone so that the trees keep their skew.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The cells on the data path of a path end, from its start to its end,
+# without the clock network.
+proc path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -of_objects $pin]
+    if {[llength $cell] == 0} {
       continue
     }
-    foreach net_name $old_nets {
-      dict set touched $net_name 1
+    set name [get_full_name $cell]
+    set inst [db_inst $name]
+    if {$inst eq "NULL" || [drives_clock $inst] || [lsearch -exact $cells $name] >= 0} {
+      continue
+    }
+    lappend cells $name
+  }
+  return $cells
+}
+
+# The worst setup slack, in ps, at the output pins of a cell.
+proc cell_setup_slack {name} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
+    # the property is in the user's unit, ps
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
     }
   }
-  foreach net_name $nets {
-    dict set touched $net_name 1
+  return $worst
+}
+
+# 1. slew
+set slew_before [slew_violators]
+puts "eco: [llength $slew_before] pins over the slew limit"
+foreach pin $slew_before {
+  set driver [driver_of $pin]
+  if {$driver ne ""} {
+    swap_vt $driver SL slew
   }
 }
-dict for {name state} $before_cells {
-  if {[$block findInst $name] eq "NULL"} {
-    foreach net_name [lindex $state 3] {
-      dict set touched $net_name 1
+set slew_after [slew_violators]
+puts "eco: [llength $slew_after] pins over the slew limit after [dict size $swaps] drivers went to SL"
+set open_drivers [dict create]
+foreach pin $slew_after {
+  set driver [driver_of $pin]
+  if {$driver ne ""} {
+    dict incr open_drivers "$driver [get_property [get_cells $driver] ref_name]"
+  }
+}
+dict for {driver count} $open_drivers {
+  puts "eco: still over the slew limit: $count pins on the net of $driver"
+}
+
+# 2. setup at SS, with a margin of 3 ps
+set margin 3.0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 50 \
+              -endpoint_path_count 1 -slack_max $margin]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set changed 0
+  foreach path_end $ends {
+    foreach cell [path_cells $path_end] {
+      incr changed [swap_vt $cell SL setup]
     }
   }
-}
-set unrouted 0
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net_name eq "" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unrouted
+  puts "eco: setup pass $pass, [llength $ends] paths under $margin ps, $changed cells to SL"
+  if {$changed == 0} {
+    break
   }
 }
-set routed_nets 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr routed_nets
+
+# 3. hold at FF, one step slower at a time from the end of the path. The
+# scan enable is left free here, so that the shift paths into the scan
+# inputs are repaired as well.
+unset_case_analysis [get_ports scan_en]
+set min_setup 1.0
+set hold_margin 1.0
+for {set pass 0} {$pass < 20} {incr pass} {
+  set ends [find_timing_paths -path_delay min -scenes ff -group_path_count 20 \
+              -endpoint_path_count 1 -slack_max $hold_margin]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set changed 0
+  foreach path_end $ends {
+    set cells [lreverse [path_cells $path_end]]
+    foreach cell $cells {
+      set inst [db_inst $cell]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set old [[$inst getMaster] getName]
+      set vt [vt_of $old]
+      # the kit's variants from fast to slow are SL, L and R
+      set slower [expr {$vt eq "SL" ? "L" : ($vt eq "L" ? "R" : "")}]
+      if {$slower eq "" || [vt_variant $old $slower] eq ""} {
+        continue
+      }
+      swap_vt $cell $slower hold
+      # keep the swap only if setup at SS through the cell keeps its margin
+      set setup [cell_setup_slack $cell]
+      if {$setup ne "" && $setup < $min_setup} {
+        replace_cell $cell $old
+        dict unset swaps $cell
+        continue
+      }
+      incr changed
+      break
+    }
+  }
+  puts "eco: hold pass $pass, [llength $ends] paths under $hold_margin ps, $changed cells one step slower"
+  if {$changed == 0} {
+    break
   }
 }
-puts "eco: [dict size $touched] nets touched, $unrouted wires destroyed here, $routed_nets nets keep their routes"
 
-# global route of the touched nets
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-puts "eco: global route updated"
-
-# Stop a trial run here and report from global route estimates. Keep the
-# routed database as it is when the repair changed no cell, because the
-# router's 0th iteration would go over the whole die again.
-if {$trial} {
-  estimate_parasitics -global_routing
-} elseif {$unchanged} {
-  puts "eco: no cell changed, the routed database and its parasitics stand"
-} else {
-  # detailed route of the touched nets
-  detailed_route \
-    -output_drc $reports/5_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-  set drc_markers 0
-  if {[file exists $reports/5_eco_drc.rpt]} {
-    set drc_file [open $reports/5_eco_drc.rpt]
-    set drc_markers [regexp -all -line {^\s*violation type} [read $drc_file]]
-    close $drc_file
-  }
-  puts "eco: detailed route done, $drc_markers DRC markers"
-
-  # Check the antennas, which the kit cannot repair, as the routing stage does.
-  set antennas [check_antennas -report_file $reports/5_eco_antennas.txt]
-  puts "eco: $antennas antenna violations"
-  if {$antennas} {
-    error "$antennas nets break the antenna rules"
-  }
-
-  # Write the routed result under a provisional name before extraction
-  # rewrites the patches. It takes the stage's name only once timing has
-  # been compared.
-  write_db $flow_out/5_eco_unchecked.odb
-
-  # parasitics after the edit
-  extract_spef $flow_out/5_eco.spef
-  read_corner_spef $flow_out/5_eco.spef
-}
+set scene [sta::find_scene ff]
+puts [format "eco: hold at ff in both modes: worst slack %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+set_case_analysis 0 [get_ports scan_en]
 
 # timing after the edit
-report_corners 5_eco_after
 set after_timing [timing_figures]
-puts "eco: $cell_summary"
+unset_case_analysis [get_ports scan_en]
+report_corners 5_eco_after
+set by_reason [dict create slew 0 setup 0 hold 0]
+dict for {name swap} $swaps {
+  lassign $swap old new reason
+  dict incr by_reason $reason
+  puts "eco: swap $name $old -> $new ($reason)"
+}
+puts "eco: [dict size $swaps] cells swapped: [dict get $by_reason slew] for slew, [dict get $by_reason setup] for setup, [dict get $by_reason hold] for hold"
 
 # Compare each corner with the figures before the edit. A slack that stays
-# at or above zero counts as not worse, because hold cells may spend setup
-# slack where it is spare.
+# at or above zero counts as not worse.
 set worse {}
 dict for {key figures} $before_timing {
   lassign $figures worst_before total_before
@@ -296,15 +326,24 @@ dict for {key figures} $before_timing {
 if {[llength $worse]} {
   error "the ECO made [join $worse {, }] worse"
 }
+set open {}
+dict for {key figures} $after_timing {
+  if {[lindex $figures 0] < 0} {
+    lappend open "$key [format %.1f [lindex $figures 0]] ps"
+  }
+}
+if {[llength $slew_after]} {
+  lappend open "[llength $slew_after] slew pins"
+}
+puts "eco: still open: [expr {[llength $open] ? [join $open {, }] : {nothing}}]"
 
-# Give the database the stage's name.
-if {$trial} {
-  puts "eco: trial run ends before detailed routing, no database written"
-} elseif {$unchanged} {
-  file copy -force $flow_out/$stage_input $flow_out/5_eco.odb
-  puts "eco: copied $flow_out/$stage_input to $flow_out/5_eco.odb"
+# Every wire stands, so the routed database keeps its routes; check that
+# no swap changed a pin.
+check_placement -verbose
+if {$dry} {
+  puts "eco: dry run, no database written"
 } else {
-  file rename -force $flow_out/5_eco_unchecked.odb $flow_out/5_eco.odb
+  write_db $flow_out/5_eco.odb
   puts "eco: wrote $flow_out/5_eco.odb"
 }
 report_stage_time eco
