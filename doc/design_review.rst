@@ -249,9 +249,12 @@ that the data showed and what was done. The run records hold the figures.
        In the fifth pass, with 40 ps of setup and 10 ps of hold margin, the routed
        database missed SS setup by 12.2 ps and FF hold by 0.5 ps at one endpoint each,
        and had 121 pins over the slew limit that the estimates had not shown. The ECO
-       stage repairs them, but its route goes over the whole die again and was stopped
-       for time. Open.
-     - ``runs/third_pass.rst``, ``runs/fifth_pass.rst``
+       with buffers needed a second detailed route over the whole die, which stopped
+       with DRT-1231 after 2.5 hours. The ECO now swaps cells between the kit's
+       threshold-voltage variants only, which keeps every wire: SS setup +5.6 ps and
+       FF hold +1.6 ps (slack check PASS), and 58 slew pins at SS, 46 at TT and 76 at
+       FF left, on nets whose drivers are SL already. Slack closed; slew open.
+     - ``runs/third_pass.rst``, ``runs/fifth_pass.rst``, ``runs/fifth_pass_eco.rst``
    * - C8
      - Clock pin slew reached 61.8 ps at TT on row file slot registers.
      - low
@@ -271,8 +274,9 @@ that the data showed and what was done. The run records hold the figures.
      - 18 checks failed only on stale rows of ``signoff/pending``.
      - medium
      - The rows were removed. Each remaining row names the run that measured it: after
-       the fifth pass, slack and electrical, the only checks open in its sign-off run.
-     - ``signoff/pending``, ``runs/fifth_pass.rst``
+       the fifth pass's timing ECO, electrical alone, the only check open in its
+       sign-off run.
+     - ``signoff/pending``, ``runs/fifth_pass_eco.rst``
    * - C11
      - The layout picture showed every metal and could not be read.
      - low

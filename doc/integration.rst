@@ -10,10 +10,13 @@ behaviour at the ports and registers. This note gives what you need to place, co
 time, power and test the block in the chip.
 
 The block is not signed off yet. Every measured figure below names the run that made
-it. The second pass is the last run from synthesis through the sign-off command, and
-the third pass changed the floorplan and reached global routing. The hand-off views,
+it. The last run of the sign-off command judged the fifth pass's routed database after
+its timing ECO (run record *Fifth pass, timing ECO*, in ``runs/``): every check but
+slew passed. Where a figure below says "fifth pass", it comes from that run, or from
+the same pass before its ECO where the ECO cannot have moved it (the ECO only swaps 31
+cells between threshold-voltage variants and keeps every wire). The hand-off views,
 the final timing and the final IR drop come from the release run, which will replace
-the figures of both passes.
+these figures.
 
 Pins
 ----
@@ -23,9 +26,11 @@ bus, the north edge carries the prediction port, and every other signal pin is o
 south edge. Pins on the north and south edges are M5 shapes of 0.024 x 0.084 um.
 Bus pins on M4 are 0.240 x 0.024 um and bus pins on M6 are 0.240 x 0.032 um. The
 table gives pin centres along the edge, from the block's lower left corner, as
-``flow/pin_map.tcl`` reported them on the third pass's placed database.
+``flow/pin_map.tcl`` reported them in the pin map of the views written from the
+fifth pass's final database before its ECO. The third pass's placed database gave the
+same figures, and no later stage moves a pin.
 
-.. list-table:: Pin groups (third pass, placed database)
+.. list-table:: Pin groups (fifth pass, final database)
    :header-rows: 1
 
    * - Ports
@@ -125,7 +130,7 @@ The bus pins run over the full height of both edges. Bit ``i`` of ``bus_in`` and
 block. At the height of the bank row the banks block M1 to M4, so those bits are on
 M6, placed between the block's M6 supply straps.
 
-.. list-table:: Loop-filter bus pins (third pass, placed database)
+.. list-table:: Loop-filter bus pins (third pass, placed database; the fifth pass keeps them)
    :header-rows: 1
 
    * - Bits
@@ -161,22 +166,22 @@ Clocks
      - Shift period
      - Setup uncertainty
      - Hold uncertainty
-     - Mean arrival at the registers, SS / FF (second pass)
+     - Mean arrival at the registers, SS / FF (fifth pass)
    * - ``clk``
      - 1.0 ns
      - 10 ns
      - 30 ps
      - 8 ps
-     - 425 / 274 ps
+     - 418 / 264 ps
    * - ``pclk``
      - 5.0 ns
      - 10 ns
      - 150 ps
      - 150 ps
-     - 204 / 116 ps
+     - 208 / 118 ps
 
 The arrivals are the mean latency from the clock pin to the block's registers,
-measured by the sign-off command with extracted parasitics in the second pass. The
+measured by the sign-off command with extracted parasitics in the fifth pass. The
 clock trees are inside the block, and the timing models carry them as minimum and
 maximum clock tree paths.
 
@@ -186,11 +191,10 @@ lies inside it (see the Clock-domain crossings document). No port path runs from
 clock to the other, so the chip needs no exception between them for this block.
 
 The port budgets below are counted from the mean arrival, so the spread of the port
-registers around it matters. The sign-off bar is 50 ps. The second pass's sign-off
-run measured 43.7 ps on ``clk`` at SS, with none of the 1,539 port registers over,
-and 7.2 ps on ``pclk``. The third pass's global route estimate gives 52.5 ps on
-``clk``, with 154 of 1,545 over. The worst is at the bus's second stage on the east
-edge, the point of the die farthest from the clock pin.
+registers around it matters. The sign-off bar is 50 ps. The fifth pass's sign-off
+run measured 35.6 ps on ``clk`` at SS, with none of the 1,546 port registers over
+(the worst at ``u_window/u_request/skid_count[1]``), and 6.6 ps on ``pclk`` (none of
+84 over). The second pass had 43.7 ps on ``clk``.
 
 Timing at the boundary
 ----------------------
@@ -262,13 +266,17 @@ Hold at FF
 Hold is checked at the FF corner (0.77 V, 0 C) with the 0 ps minimum delays above and
 the hold uncertainty of each clock. Because the budgets start at the mean arrival, the
 data at an input pin must stay stable after the edge at the block's clock pin for up
-to about the block's insertion delay, 274 ps on ``clk`` at FF in the second pass. You
+to about the block's insertion delay, 264 ps on ``clk`` at FF in the fifth pass. You
 must either clock the block's pin earlier than your own registers by that delay or
 delay the data. The release models give the exact hold arc of every input.
 
-Inside the block, the second pass's sign-off run missed hold at FF by 68.6 ps on 461
-endpoints, at the filters' scan inputs that the bus's registers feed. The third
-pass's global route estimate, after repair, has +2.8 ps at FF with 6,079 hold cells.
+Inside the block, the fifth pass's sign-off run after its timing ECO met hold at FF
+with +1.6 ps, at the scan input of ``u_hfilter/h1_sample[21]`` fed by the bus register
+``u_bus_pipe/bus_out[291]``. Before the ECO it had missed by 0.5 ps at one endpoint
+(bank 6 write data bit 49 into the bank), which the ECO repaired by moving that
+register to a slower threshold voltage. The output hold slack at FF was +23.5 ps
+(``apb_prdata[2]``). The second pass had missed hold at FF by 68.6 ps on 461
+endpoints.
 
 Resets
 ------
@@ -342,7 +350,7 @@ on M8 and M9, 1.6 um wide on a 10.8 um pitch. Your grid joins them on M8 and M9.
 other metal that you put on those layers over the block must continue the block's
 straps with the same net, width, pitch and offset.
 
-.. list-table:: Supply pins (third pass, placed database)
+.. list-table:: Supply pins (fifth pass, final database; the third pass gave the same)
    :header-rows: 1
 
    * - Net
@@ -373,12 +381,12 @@ straps with the same net, width, pitch and offset.
 
 The specification limits static IR drop to 3% per rail, with 3 mW counted for each
 SRAM bank, and the limit is shared between the block and the chip's grid because
-their drops add. The second pass's sign-off run fed each net at its 21 M9 straps and
-took the power of the bench workload, 66.2 mW in all. Each bank was counted at its
+their drops add. The fifth pass's sign-off run fed each net at its 21 M9 straps and
+took the power of the bench workload, 65.6 mW in all. Each bank was counted at its
 Liberty power plus the 3 mW, about 5.9 mW per bank. The share below is taken against
 the 0.70 V of the typical corner, at which the sign-off command takes the power.
 
-.. list-table:: Static IR drop (second pass, sign-off run)
+.. list-table:: Static IR drop (fifth pass, sign-off run before the timing ECO)
    :header-rows: 1
 
    * - Net
@@ -386,16 +394,18 @@ the 0.70 V of the typical corner, at which the sign-off command takes the power.
      - Share of the supply
      - Left to the chip's grid
    * - ``VDD``
-     - 3.95 mV, at bank 1
-     - 0.56%
-     - 2.44%
+     - 4.43 mV, at the clock buffer ``clkbuf_2_1__f_u_hfilter/h1_clk``
+     - 0.63%
+     - 2.37%
    * - ``VSS``
-     - 10.0 mV, at the root buffer of the register clock tree
-     - 1.43%
-     - 1.57%
+     - 13.7 mV, at the clock buffer ``u_window/delaybuf_3_clk``
+     - 1.96%
+     - 1.04%
 
 The drop from your supply down to the block's pins must stay within the last column.
-Against the 0.63 V of the SS corner the same drops are 0.63% and 1.59%. The banks'
+Against the 0.63 V of the SS corner the same drops are 0.70% and 2.18%. The second
+pass had 10.0 mV on ``VSS``. The fifth pass's worst ``VSS`` drop lies at a delay
+buffer of the window's clock tree at (148.8, 57.8) um, just above the bank row. The banks'
 power rests on their typical-only Liberty, so these figures are estimates. The
 final drop comes from the release run.
 
@@ -429,10 +439,10 @@ because no chain mixes the two clocks. After the clock tree is built, the ``clk`
 chains are stitched again in order of clock arrival, each keeping its own flip-flops,
 and links longer than 50 um get buffers.
 
-The project's scan shift simulation passed through all 16 chains on the second pass's
-final netlist. The third pass's chains (same lengths, new order) have not been
-simulated yet. Only shift is constrained, and there is no capture mode and no test
-pattern.
+The project's scan shift simulation passed through all 16 chains on the fifth pass's
+final netlist after its timing ECO (14,899 flip-flops, 1,214 ``clk`` and 2,428
+``pclk`` shift cycles). Only shift is constrained, and there is no capture mode and no
+test pattern.
 
 Hand-off views
 --------------
@@ -484,9 +494,10 @@ assume, so their hold is optimistic by that delay if you also time your own driv
 You can write early views from the clock tree database, for example with
 ``make build/views_early/rpr_ff.lib VIEW_INPUT=4_cts.odb VIEW_OUT=build/views_early``.
 Their SPEF holds placement estimates and their clock latency is that of an unrouted
-tree, so you must not balance the top's clock to them. The views have been written
-only from the second pass's routed database so far, and its bus pins lie where the
-third pass no longer puts them.
+tree, so you must not balance the top's clock to them. The views were written as
+trials from the fifth pass's final database before and after its timing ECO, and
+``make views-check`` passed on both (run records *Fifth pass* and *Fifth pass, timing
+ECO*). None is committed until a database is signed off.
 
 Row file region check
 ---------------------
@@ -500,8 +511,9 @@ target or with OpenROAD directly::
    make region
    DB=build/flow/6_final.odb openroad -exit -no_init -no_splash -threads 1 scripts/check_region.tcl
 
-``make region`` reads ``build/flow/3_place.odb`` (``PLACED_DB``). The script takes its
-inputs from the environment.
+``make region`` reads ``build/flow/3_place.odb`` (``PLACED_DB``), and ``make signoff``
+runs it on ``build/flow/6_final.odb``. The script takes its inputs from the
+environment.
 
 .. list-table::
    :header-rows: 1
@@ -526,15 +538,16 @@ inputs from the environment.
      - largest gap from the region to the nearest neighbour cell
 
 The region is the one that holds most of the row file's cells. Every line that the
-script prints starts with ``region:``. On the third pass's placed database it printed::
+script prints starts with ``region:``. On the fifth pass's final database after its
+timing ECO it printed (the same as before the ECO)::
 
-   region: reading build/flow/3_place.odb
-   region: u_rowfile has 8197 cells, u_vfilter has 15671
+   region: reading build/flow/6_final.odb
+   region: u_rowfile has 8207 cells, u_vfilter has 15715
    region: rowfile_fence area 3767.0 um2, core 32758.2 um2, 11.50% (limit 12%)
-   region: 0 of 8197 row file cells outside the region
-   region: 124 cells of other units inside the region
-   region: nearest u_vfilter cell 0.00 um from the region (u_vfilter/_2692_), 124 within 2.0 um, 8 inside
-   region: centre of the u_vfilter cells outside (73.47, 128.64) um, 66.49 um from the region
+   region: 0 of 8207 row file cells outside the region
+   region: 515 cells of other units inside the region
+   region: nearest u_vfilter cell 0.00 um from the region (u_vfilter/g_lane\[0\].lane_sample\[103\]$_DFF_P_), 133 within 2.0 um, 7 inside
+   region: centre of the u_vfilter cells outside (73.30, 128.62) um, 66.67 um from the region
    region: PASS
 
 A failed item prints a line with ``FAIL`` and its reason, and the last line is then
@@ -550,10 +563,12 @@ bad inputs that fail.
 Known limits
 ------------
 
-- The block is not signed off. The second pass's GDS carries router violations and
-  shorts. Its sign-off run missed setup at SS by 193.7 ps inside the block and the
-  ``bus_out`` budget by 30.4 ps, besides the hold miss given above. The third pass has
-  no routed database yet.
+- The block is not signed off. The fifth pass's database after its timing ECO passed
+  every check of the sign-off command but slew: setup at SS +5.6 ps, hold at FF
+  +1.6 ps, DRC, LVS and routing clean, and its ``bus_out`` ports met their budget (the
+  worst output setup slack at SS was +177 ps, at ``scan_out[2]``). 58 pins at SS, 46
+  at TT and 76 at FF are over the 320 ps slew limit, worst 352.6 ps, on 15 long nets
+  inside the block; none of the 97 pins that the flow lists over the limit is a port.
 - The banks have a typical-only Liberty. The constraints derate their cells by 10%,
   but both models take the typical bank timing, so every arc through a bank is an
   estimate.
@@ -561,6 +576,4 @@ Known limits
   the same parasitics.
 - The models hold the functional mode only. You can time the shift mode with
   ``rpr_shift.sdc`` on the block's netlist.
-- The port registers on ``clk`` are over the 50 ps skew bar in the third pass's
-  estimate (see Clocks). The extracted figure comes from the release run.
 - The kit has no antenna rules, and the LEF carries no antenna figures.

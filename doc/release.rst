@@ -5,10 +5,12 @@ Version 1.0: not released
 -------------------------
 
 No database has been signed off yet, so release 1.0 has not been made. The last run of
-the sign-off command, on the fifth pass's routed database before its timing ECO, gave
-``SIGNOFF OPEN rpr (not signed off): 26 passed; open: slack, electrical``
-(``runs/fifth_pass.rst``). A release run with the release bars fails while any item
-is open, and it has not been run.
+the sign-off command, ``make signoff`` at commit 33889c3 on the fifth pass's database
+after its timing ECO, gave
+``SIGNOFF OPEN rpr (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+(``runs/fifth_pass_eco.rst``), and all six of the project's own checks passed in the
+same run. A release run with the release bars fails while any item is open, so it has
+not been run.
 
 How the release is made
 -----------------------
@@ -39,8 +41,11 @@ command printed it.
 Open items
 ----------
 
-- Slack: SS setup -12.2 ps and FF hold -0.5 ps, one endpoint each, on the fifth pass's
-  routed database; the timing ECO repairs them, and its detailed route has not run to
-  the end (``runs/fifth_pass.rst``).
-- Electrical: 121 pins over the 320 ps slew limit at SS on the same database, worst
-  378.4 ps; the same ECO inserts 37 buffers on 26 nets for them.
+- Electrical (slew): 58 pins over the 320 ps limit at SS (worst 352.6 ps), 46 at TT
+  and 76 at FF, on 15 long nets whose drivers are SL already, after the timing ECO
+  (``runs/fifth_pass_eco.rst``). Three attempts were made: the repair at global route,
+  an ECO with buffers whose second detailed route stopped with DRT-1231 after 2.5 hours,
+  and the ECO by threshold-voltage swaps, which took the SS count from 121 to 58. The
+  rest needs buffers or larger drivers and a detailed route after them (about 3 to 4
+  hours at fourteen threads), or a slew margin in the global route's repair. This item
+  is listed here with its best figure; the release bars were not applied to it.

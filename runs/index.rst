@@ -288,3 +288,21 @@ A dash means that the stage did not measure the figure.
      - 0 (deck)
      - 19,742
      - ``fifth_pass.rst``
+   * - fifth pass, ECO with buffers, second detailed route
+     - stopped with DRT-1231 in the 2nd iteration
+     - 
+     - 
+     - 
+     - 
+     - 2,841 router markers after the 1st iteration
+     - 
+     - ``fifth_pass_eco.rst``
+   * - fifth pass, ECO by threshold-voltage swaps, finished, sign-off command
+     - final (SIGNOFF OPEN, slew)
+     - 5.6
+     - 0
+     - 1.6
+     - 0
+     - 0 (deck)
+     - 19,742
+     - ``fifth_pass_eco.rst``

@@ -6,11 +6,11 @@ rpr,core_area_um2,32758.2
 rpr,die_area_um2,33561.3
 rpr,excepted_endpoints,2356
 rpr,exceptions,18
-rpr,hold_slack_ns,-0.000497
+rpr,hold_slack_ns,0.001592
 rpr,max_delays_ns,1
 rpr,period_ns,1
-rpr,power_mw,65.591
-rpr,setup_slack_ns,-0.012224
+rpr,power_mw,65.5923
+rpr,setup_slack_ns,0.005596
 rpr,synth_cells,84097
 rpr,timed_endpoints,62448
 rpr,wire_length_um,778774
