@@ -87,14 +87,17 @@ signoff: finish
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --record
 signoff-run: finish
-	signoff run signoff/rpr.toml --record $(SIGNOFF_FLAGS)
+	signoff run signoff/rpr.toml $(SIGNOFF_FLAGS)
 
 # Release: the hand-off views from the final database, then every step of
-# make signoff with the release bars added to the sign-off command. Its
-# rebuilt check compares the committed Liberty views with the ones that this
-# target has just built, so commit those first (doc/release.rst).
+# make signoff with the release bars in place of --record. The sign-off
+# command refuses to write the record in a release run, because its record
+# check compares the release's figures with runs/signoff.csv, which an
+# earlier make signoff wrote. Its rebuilt check compares the committed
+# Liberty views with the ones that this target has just built, so commit
+# those first (doc/release.rst).
 release: views
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 

@@ -9,8 +9,9 @@ the sign-off command, ``make signoff`` at commit 33889c3 on the fifth pass's dat
 after its timing ECO, gave
 ``SIGNOFF OPEN rpr (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record``
 (``runs/fifth_pass_eco.rst``), and all six of the project's own checks passed in the
-same run. A release run with the release bars fails while any item is open, so it has
-not been run.
+same run. ``make release`` on the same database, with the release bars, gave
+``SIGNOFF FAIL rpr (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults``:
+under the release bars the open slew fails.
 
 How the release is made
 -----------------------
@@ -29,7 +30,10 @@ How the release is made
    ``build/flow/views/rpr_*.lib``), so that the sign-off command compares every later
    build with them.
 4. ``make release`` builds the views again and runs every step of ``make signoff``
-   with ``--release`` added to the sign-off command.
+   with ``--release`` in place of ``--record``. The sign-off command refuses the two
+   together (``SIGNOFF ERROR: CI and releases compare figures with the record; write
+   it in a run of your own``), so the record is written by the ``make signoff`` of
+   step 1, and the release run's record check compares its figures with it.
 5. This file then names version 1.0, the commit, the verdict line of that run and its
    run record, and the README's table opens with the same commit.
 
@@ -48,4 +52,6 @@ Open items
   and the ECO by threshold-voltage swaps, which took the SS count from 121 to 58. The
   rest needs buffers or larger drivers and a detailed route after them (about 3 to 4
   hours at fourteen threads), or a slew margin in the global route's repair. This item
-  is listed here with its best figure; the release bars were not applied to it.
+  is listed here with its best figure. After three attempts it would not have to hold
+  the release. Release 1.0 was still not made, because the second attempt was ended by
+  the router's error and not by its own result, and the fix is known.

@@ -252,6 +252,25 @@ The stages before the ECO were not rerun; their times are in *Fifth pass* and it
 predecessors (placement 1,050 s, clock tree 645 s, global route 2,086 s, detailed
 route 15,486 s).
 
+Run with the release bars
+-------------------------
+
+``make release`` then ran on the same database. Its first try stopped at once, because
+the Makefile passed ``--record`` and ``--release`` together and the sign-off command
+refuses them (``SIGNOFF ERROR: CI and releases compare figures with the record; write
+it in a run of your own``); the Makefile now passes ``--release`` in place of
+``--record``. The second try (views up to date, ``views: 0 failed``, then
+``signoff run signoff/rpr.toml --release``, its last check at 2,730 s) gave::
+
+   SIGNOFF FAIL rpr (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars the open slew is a failure. The record check compared the run's
+figures with ``runs/signoff.csv`` from the ``make signoff`` above and passed 17 of 17.
+Every other check passed as in that run. No Liberty file is committed, so the rebuilt
+check had nothing to compare. The own checks of the same ``make release`` passed 5 of 5
+(scan shift, four-state run, region, SLVT share 20.66%, floorplan and scan), and the
+target failed on its sign-off step alone (``signoff: failed steps: signoff-run``).
+
 Open
 ----
 

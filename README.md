@@ -75,7 +75,8 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
   pass's before and after its ECO (`runs/region_check.rst`, `runs/fifth_pass.rst`,
   `runs/fifth_pass_eco.rst`), not yet on a signed-off one, so none is committed.
   `make release` builds them and runs every step of `make signoff` with the release
-  bars, and has not run yet (`doc/release.rst`).
+  bars; on this database it gave `SIGNOFF FAIL rpr (not signed off): 28 passed;
+  failed: electrical` (`doc/release.rst`, `runs/fifth_pass_eco.rst`).
 - The two uncovered branches cannot be reached by a legal command at `LANES` = 2
   (`tb/README.rst`).
 - Timing, power and IR drop that involve the SRAM banks rest on a typical-only Liberty
@@ -96,7 +97,7 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 | `make model` | the Murphi models of the window protocol (needs the `rumur` package) |
 | `make cases` | regenerate the test cases from the reference model |
 | `make signoff` | every stage to the GDS, then `signoff run signoff/rpr.toml --record` and the own checks (scan shift, four-state run, region and SLVT share on the final database, floorplan and scan) |
-| `make release` | the hand-off views from the final database, then every step of `make signoff` with `--release` added to the sign-off command (`doc/release.rst`) |
+| `make release` | the hand-off views from the final database, then every step of `make signoff` with `--release` in place of `--record` (the sign-off command refuses both together), so that its record check compares the figures with `runs/signoff.csv` (`doc/release.rst`) |
 
 The tools needed are OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys
 with its slang front end, Verilator, Icarus Verilog, Python 3 with NumPy, KLayout, and
