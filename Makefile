@@ -67,8 +67,8 @@ ci:
 
 test: ci
 
-# Rebuild every stage to the GDS, then run the sign-off command and the own
-# checks on the final database: the region and SLVT checks read it in place
+# Rebuild every stage to the GDS and the hand-off views, then run the
+# sign-off command and the own checks on the final database: the region and SLVT checks read it in place
 # of the placed one. Every step runs even if an earlier one fails.
 FINAL_DB = build/flow/6_final.odb
 SIGNOFF_STEPS := signoff-run scan-sim xsim region vt floorplan-check
@@ -87,9 +87,13 @@ signoff: finish
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The sign-off command's rebuilt check compares the committed Liberty views
+# with those built from the final database, so the views are built first.
+# SIGNOFF_JOBS pins the cores that it takes, so that runs repeat.
 SIGNOFF_FLAGS ?= --record
-signoff-run: finish
-	signoff run signoff/rpr.toml $(SIGNOFF_FLAGS)
+SIGNOFF_JOBS ?= 14
+signoff-run: finish views
+	signoff run signoff/rpr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release: the hand-off views from the final database, then every step of
 # make signoff with the release bars in place of --record. The sign-off

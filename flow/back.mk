@@ -5,7 +5,7 @@ FLOW_OUT ?= build/flow
 BACK_THREADS ?= 8
 ROUTE_THREADS ?= 14
 ECO_THREADS ?= 14
-FINISH_INPUT ?= 5_eco.odb
+FINISH_INPUT ?= 5_slew.odb
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 BACK_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_OUT) NUM_CORES=$(BACK_THREADS) \
@@ -25,16 +25,20 @@ $(STAMPS)/groute.sha: FORCE
 	@scripts/stamp.sh $@ flow/route.tcl flow/routing_layers.tcl $(BACK_COMMON)
 
 $(STAMPS)/eco.sha: FORCE
-	@scripts/stamp.sh $@ flow/eco.tcl flow/routing_layers.tcl $(BACK_COMMON)
+	@scripts/stamp.sh $@ flow/eco.tcl flow/eco_common.tcl flow/routing_layers.tcl $(BACK_COMMON)
+
+$(STAMPS)/slew.sha: FORCE
+	@scripts/stamp.sh $@ flow/eco_slew.tcl flow/eco_slew_route.tcl flow/eco_slew_splice.py flow/eco_common.tcl flow/routing_layers.tcl $(BACK_COMMON)
 
 $(STAMPS)/finish.sha: FORCE
 	@scripts/stamp.sh $@ flow/finish.tcl $(BACK_COMMON)
 
-.PHONY: cts route eco finish finish-image
+.PHONY: cts route eco slew finish finish-image
 
 cts: $(FLOW_OUT)/4_cts.odb
 route: $(FLOW_OUT)/5_route.odb
 eco: $(FLOW_OUT)/5_eco.odb
+slew: $(FLOW_OUT)/5_slew.odb
 finish: $(FLOW_OUT)/6_final.gds
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(STAMPS)/cts.sha
@@ -57,6 +61,24 @@ $(FLOW_OUT)/5_eco.odb: private BACK_THREADS = $(ECO_THREADS)
 $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/5_route.odb $(STAMPS)/eco.sha
 	ECO_STEP=extract $(BACK_RUN) -log $(FLOW_OUT)/logs/5_eco_extract.log flow/eco.tcl
 	$(BACK_RUN) -log $(FLOW_OUT)/logs/5_eco.log flow/eco.tcl
+
+# The slew ECO in its four steps (flow/eco_slew.tcl): repair and unroute
+# the changed nets, route them alone in a scratch database, copy their wires
+# back, then extract and compare. The routing step ends with status 3 when
+# markers are left on held nets, which it frees for the next of up to three
+# rounds.
+$(FLOW_OUT)/5_slew.odb: private BACK_THREADS = $(ECO_THREADS)
+$(FLOW_OUT)/5_slew.odb: $(FLOW_OUT)/5_eco.odb $(STAMPS)/slew.sha
+	SLEW_STEP=prep $(BACK_RUN) -log $(FLOW_OUT)/logs/5_slew_prep.log flow/eco_slew.tcl
+	rm -f $(FLOW_OUT)/5_slew_retry.txt $(FLOW_OUT)/5_slew_freed.txt
+	for round in 1 2 3; do \
+	  status=0; \
+	  $(BACK_RUN) -log $(FLOW_OUT)/logs/5_slew_route_$$round.log flow/eco_slew_route.tcl || status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$round -eq 3 ]; then exit 1; fi; \
+	done
+	$(BACK_RUN) -python -log $(FLOW_OUT)/logs/5_slew_splice.log flow/eco_slew_splice.py
+	SLEW_STEP=check $(BACK_RUN) -log $(FLOW_OUT)/logs/5_slew_check.log flow/eco_slew.tcl
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/$(FINISH_INPUT) $(STAMPS)/finish.sha
 	FINISH_INPUT=$(FINISH_INPUT) $(BACK_RUN) -log $(FLOW_OUT)/logs/6_finish.log flow/finish.tcl

@@ -20,21 +20,12 @@ set stage_input 5_route.odb
 source flow/cts_corners.tcl
 source flow/cts_skew.tcl
 
-# Give M8 and M9 the extraction rules' resistance, because the platform
-# leaves them at zero.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-define_process_corner -ext_model_index 0 X
+source flow/eco_common.tcl
 
 # Extract the routed database in a session of its own (ECO_STEP=extract).
 set route_spef $flow_out/5_route.spef
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
-  file delete -force $route_spef
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $route_spef
-  if {![file exists $route_spef]} {
-    error "extraction wrote no $route_spef"
-  }
+  extract_spef $route_spef
   puts "eco: extracted $flow_out/$stage_input into $route_spef"
   report_stage_time eco_extract
   exit
@@ -47,41 +38,8 @@ set dry [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)}]
 set ::clock_tree_built 1
 read_constraints
 
-# Return {worst total} in ps for setup and hold at each corner, in
-# functional mode, as report_corners measures them.
-proc timing_figures {} {
-  set figures [dict create]
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    foreach side {max min} {
-      set check [expr {$side eq "max" ? "setup" : "hold"}]
-      dict set figures "$corner $check" [list \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    }
-  }
-  return $figures
-}
-
-# Read the SPEF for each corner. With several corners, read_spef without
-# -corner would annotate one of them only.
-set routed_nets 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr routed_nets
-  }
-}
-puts "eco: $routed_nets nets have detailed routes"
-if {$routed_nets == 0} {
-  error "$flow_out/$stage_input has no detailed routes"
-}
-if {![file exists $route_spef] || [file mtime $route_spef] < [file mtime $flow_out/$stage_input]} {
-  error "$route_spef is missing or older than $flow_out/$stage_input, run the extract step first"
-}
-foreach corner {ss ff} {
-  read_spef -corner $corner $route_spef
-}
-puts "eco: read $route_spef at ss and ff"
+puts "eco: [count_routed_nets] nets have detailed routes"
+read_corner_spef $route_spef $flow_out/$stage_input
 
 # Timing before the edit, in functional mode as the sign-off judges it.
 report_corners 5_eco_before
@@ -107,15 +65,6 @@ proc vt_of {master_name} {
   return ""
 }
 
-# The database instance of a cell named as the timer names it. The database
-# keeps the brackets of generated names escaped, so findInst would miss them.
-proc db_inst {name} {
-  set cell [get_cells -quiet $name]
-  if {[llength $cell] != 1} {
-    return "NULL"
-  }
-  return [sta::sta_to_db_inst $cell]
-}
 
 set swaps [dict create]
 proc swap_vt {inst_name vt reason} {
@@ -133,29 +82,7 @@ proc swap_vt {inst_name vt reason} {
   return 1
 }
 
-# Pins over the slew limit at either corner, as report_check_types lists them.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
 
-# The cell that drives the net of a pin.
-proc driver_of {pin_name} {
-  set pin [get_pins $pin_name]
-  set net [get_nets -of_objects $pin]
-  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-    return [get_full_name [get_cells -of_objects $driver]]
-  }
-  return ""
-}
 
 # True if a cell drives a net of the clock network, which the ECO leaves
 # alone so that the trees keep their skew.
@@ -218,16 +145,7 @@ foreach pin $slew_before {
 }
 set slew_after [slew_violators]
 puts "eco: [llength $slew_after] pins over the slew limit after [dict size $swaps] drivers went to SL"
-set open_drivers [dict create]
-foreach pin $slew_after {
-  set driver [driver_of $pin]
-  if {$driver ne ""} {
-    dict incr open_drivers "$driver [get_property [get_cells $driver] ref_name]"
-  }
-}
-dict for {driver count} $open_drivers {
-  puts "eco: still over the slew limit: $count pins on the net of $driver"
-}
+report_slew_drivers $slew_after
 
 # 2. setup at SS, with a margin of 3 ps
 set margin 3.0
@@ -313,16 +231,7 @@ puts "eco: [dict size $swaps] cells swapped: [dict get $by_reason slew] for slew
 
 # Compare each corner with the figures before the edit. A slack that stays
 # at or above zero counts as not worse.
-set worse {}
-dict for {key figures} $before_timing {
-  lassign $figures worst_before total_before
-  lassign [dict get $after_timing $key] worst_after total_after
-  puts [format "eco: %s worst slack %.1f -> %.1f ps, total negative slack %.1f -> %.1f ps" \
-          $key $worst_before $worst_after $total_before $total_after]
-  if {min($worst_after, 0.0) < min($worst_before, 0.0) - 0.05 || $total_after < $total_before - 0.05} {
-    lappend worse $key
-  }
-}
+set worse [worse_figures $before_timing $after_timing]
 if {[llength $worse]} {
   error "the ECO made [join $worse {, }] worse"
 }

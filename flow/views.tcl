@@ -46,7 +46,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # detailed routing gets placement estimates, for early views.
 set spef $view_out/rpr_$corner.spef
 set stage_spef [file rootname $database].spef
-if {![regexp {^(5_route|5_eco|6_final)} $view_input]} {
+if {![regexp {^(5_route|5_eco|5_slew|6_final)} $view_input]} {
   estimate_parasitics -placement -spef_file $spef
 } elseif {[file exists $stage_spef] && [file mtime $stage_spef] >= [file mtime $database]} {
   file copy -force $stage_spef $spef
