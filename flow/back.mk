@@ -5,7 +5,7 @@ FLOW_OUT ?= build/flow
 BACK_THREADS ?= 8
 ROUTE_THREADS ?= 14
 ECO_THREADS ?= 14
-FINISH_INPUT ?= 5_slew.odb
+FINISH_INPUT ?= 5_slew_vt.odb
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 BACK_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_OUT) NUM_CORES=$(BACK_THREADS) \
@@ -30,15 +30,19 @@ $(STAMPS)/eco.sha: FORCE
 $(STAMPS)/slew.sha: FORCE
 	@scripts/stamp.sh $@ flow/eco_slew.tcl flow/eco_slew_route.tcl flow/eco_slew_splice.py flow/eco_common.tcl flow/routing_layers.tcl $(BACK_COMMON)
 
+$(STAMPS)/slew_vt.sha: FORCE
+	@scripts/stamp.sh $@ flow/eco_slew_vt.tcl flow/eco_common.tcl $(BACK_COMMON)
+
 $(STAMPS)/finish.sha: FORCE
 	@scripts/stamp.sh $@ flow/finish.tcl $(BACK_COMMON)
 
-.PHONY: cts route eco slew finish finish-image
+.PHONY: cts route eco slew slew-vt finish finish-image
 
 cts: $(FLOW_OUT)/4_cts.odb
 route: $(FLOW_OUT)/5_route.odb
 eco: $(FLOW_OUT)/5_eco.odb
 slew: $(FLOW_OUT)/5_slew.odb
+slew-vt: $(FLOW_OUT)/5_slew_vt.odb
 finish: $(FLOW_OUT)/6_final.gds
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb $(STAMPS)/cts.sha
@@ -79,6 +83,12 @@ $(FLOW_OUT)/5_slew.odb: $(FLOW_OUT)/5_eco.odb $(STAMPS)/slew.sha
 	done
 	$(BACK_RUN) -python -log $(FLOW_OUT)/logs/5_slew_splice.log flow/eco_slew_splice.py
 	SLEW_STEP=check $(BACK_RUN) -log $(FLOW_OUT)/logs/5_slew_check.log flow/eco_slew.tcl
+
+# Threshold-voltage swaps on the drivers of nets still over the slew limit
+# after the slew ECO (flow/eco_slew_vt.tcl); every wire stands.
+$(FLOW_OUT)/5_slew_vt.odb: private BACK_THREADS = $(ECO_THREADS)
+$(FLOW_OUT)/5_slew_vt.odb: $(FLOW_OUT)/5_slew.odb $(STAMPS)/slew_vt.sha
+	$(BACK_RUN) -log $(FLOW_OUT)/logs/5_slew_vt.log flow/eco_slew_vt.tcl
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/$(FINISH_INPUT) $(STAMPS)/finish.sha
 	FINISH_INPUT=$(FINISH_INPUT) $(BACK_RUN) -log $(FLOW_OUT)/logs/6_finish.log flow/finish.tcl
