@@ -253,8 +253,15 @@ that the data showed and what was done. The run records hold the figures.
        with DRT-1231 after 2.5 hours. The ECO now swaps cells between the kit's
        threshold-voltage variants only, which keeps every wire: SS setup +5.6 ps and
        FF hold +1.6 ps (slack check PASS), and 58 slew pins at SS, 46 at TT and 76 at
-       FF left, on nets whose drivers are SL already. Slack closed; slew open.
-     - ``runs/third_pass.rst``, ``runs/fifth_pass.rst``, ``runs/fifth_pass_eco.rst``
+       FF left, on nets whose drivers are SL already. A slew ECO with buffers then
+       routed only the nets that it changed or freed, with every other net held as a
+       special net: 100 buffers on 75 nets and three routing rounds of about 45
+       minutes left 11 pins at SS on one net that it had routed again (worst 328.1 ps)
+       and none at TT or FF, with slack met, but its sign-off run failed DRC on 203 M2
+       and M3 corner-to-corner spacing markers between new and held wires, so it is
+       not in the default path. Slack closed; slew open.
+     - ``runs/third_pass.rst``, ``runs/fifth_pass.rst``, ``runs/fifth_pass_eco.rst``,
+       ``runs/slew_eco.rst``
    * - C8
      - Clock pin slew reached 61.8 ps at TT on row file slot registers.
      - low
@@ -280,7 +287,9 @@ that the data showed and what was done. The run records hold the figures.
    * - C11
      - The layout picture showed every metal and could not be read.
      - low
-     - The README shows the placement coloured by unit, with the banks, the fence and
-       the bus registers (``flow/layout_image.py``). The fifth pass's routed picture is
-       ``runs/fifth_pass_routed.png``.
-     - ``runs/place_layout.png``, ``runs/fifth_pass_routed.png``
+     - The README shows the finished layout's cells coloured by unit, with the banks,
+       the fence and the bus registers (``flow/layout_image.py``, ``make
+       final-image``); the placement picture is ``runs/place_layout.png``. The fifth
+       pass's routed picture is ``runs/fifth_pass_routed.png``.
+     - ``runs/final_layout.png``, ``runs/place_layout.png``,
+       ``runs/fifth_pass_routed.png``

@@ -51,7 +51,13 @@ Open items
   an ECO with buffers whose second detailed route stopped with DRT-1231 after 2.5 hours,
   and the ECO by threshold-voltage swaps, which took the SS count from 121 to 58. The
   rest needs buffers or larger drivers and a detailed route after them (about 3 to 4
-  hours at fourteen threads), or a slew margin in the global route's repair. This item
-  is listed here with its best figure. After three attempts it would not have to hold
-  the release. Release 1.0 was still not made, because the second attempt was ended by
-  the router's error and not by its own result, and the fix is known.
+  hours at fourteen threads), or a slew margin in the global route's repair. A fourth
+  attempt, the slew ECO with buffers that routes only the nets it changes or frees
+  (``runs/slew_eco.rst``), left 11 pins at SS (worst 328.1 ps) and none at TT or FF
+  in its sign-off run, but failed the DRC check on 203 M2 and M3 corner-to-corner
+  spacing markers between its new wires and the held ones, so it is not in the
+  default path. This item is listed here with its best figure in the default path.
+  After three attempts it would not have to hold the release. Release 1.0 was still
+  not made: the fourth attempt shows a way to clear the slew that needs one more
+  change (the corner spacing against held wires), and no release run was made on its
+  database.

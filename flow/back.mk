@@ -5,7 +5,7 @@ FLOW_OUT ?= build/flow
 BACK_THREADS ?= 8
 ROUTE_THREADS ?= 14
 ECO_THREADS ?= 14
-FINISH_INPUT ?= 5_slew_vt.odb
+FINISH_INPUT ?= 5_eco.odb
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 BACK_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_OUT) NUM_CORES=$(BACK_THREADS) \
@@ -33,10 +33,14 @@ $(STAMPS)/slew.sha: FORCE
 $(STAMPS)/slew_vt.sha: FORCE
 	@scripts/stamp.sh $@ flow/eco_slew_vt.tcl flow/eco_common.tcl $(BACK_COMMON)
 
+# The finishing stage's stamp covers the name of its input database too, so
+# that a change of FINISH_INPUT reruns it.
 $(STAMPS)/finish.sha: FORCE
-	@scripts/stamp.sh $@ flow/finish.tcl $(BACK_COMMON)
+	@mkdir -p $(STAMPS)
+	@echo '$(FINISH_INPUT)' | cmp -s - $(STAMPS)/finish_input.txt || echo '$(FINISH_INPUT)' > $(STAMPS)/finish_input.txt
+	@scripts/stamp.sh $@ flow/finish.tcl $(BACK_COMMON) $(STAMPS)/finish_input.txt
 
-.PHONY: cts route eco slew slew-vt finish finish-image
+.PHONY: cts route eco slew slew-vt finish finish-image final-image
 
 cts: $(FLOW_OUT)/4_cts.odb
 route: $(FLOW_OUT)/5_route.odb
@@ -85,7 +89,11 @@ $(FLOW_OUT)/5_slew.odb: $(FLOW_OUT)/5_eco.odb $(STAMPS)/slew.sha
 	SLEW_STEP=check $(BACK_RUN) -log $(FLOW_OUT)/logs/5_slew_check.log flow/eco_slew.tcl
 
 # Threshold-voltage swaps on the drivers of nets still over the slew limit
-# after the slew ECO (flow/eco_slew_vt.tcl); every wire stands.
+# after the slew ECO (flow/eco_slew_vt.tcl); every wire stands. The two slew
+# stages are not in the default path (FINISH_INPUT=5_slew_vt.odb takes them):
+# their first result broke the kit's M2 and M3 corner-to-corner spacing
+# between rerouted and held wires, which the router did not check against
+# the held special nets (runs/slew_eco.rst).
 $(FLOW_OUT)/5_slew_vt.odb: private BACK_THREADS = $(ECO_THREADS)
 $(FLOW_OUT)/5_slew_vt.odb: $(FLOW_OUT)/5_slew.odb $(STAMPS)/slew_vt.sha
 	$(BACK_RUN) -log $(FLOW_OUT)/logs/5_slew_vt.log flow/eco_slew_vt.tcl
@@ -98,6 +106,13 @@ $(FLOW_OUT)/6_final.def: $(FLOW_OUT)/6_final.odb
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def
 
 finish-image: runs/6_final_layout.png
+
+# The finished layout's cells coloured by unit, without fill, as the
+# placement picture shows them.
+final-image: runs/final_layout.png
+
+runs/final_layout.png: $(FLOW_OUT)/6_final.def flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd def_file=$(FLOW_OUT)/6_final.def -rd png_file=$@
 
 runs/6_final_layout.png: $(FLOW_OUT)/6_final.gds flow/finish_image.py
 	klayout -zz -r flow/finish_image.py -rd gds_file=$(FLOW_OUT)/6_final.gds -rd png_file=$@

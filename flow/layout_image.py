@@ -45,7 +45,8 @@ for lef in config.lef_files:
             elif macro and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = db.Box(0, 0, round(float(words[1]) / placed.dbu), round(float(words[3]) / placed.dbu))
 
-# Draw each cell as a box in the colour of its unit.
+# Draw each cell as a box in the colour of its unit, leaving out the filler
+# cells of a finished layout.
 picture = db.Layout()
 picture.dbu = placed.dbu
 top = picture.create_cell("rpr")
@@ -56,7 +57,7 @@ for inst in placed.top_cell().each_inst():
     name = inst.property(1)
     if name is None:
         continue
-    if inst.cell.name not in sizes:
+    if inst.cell.name not in sizes or inst.cell.name.startswith("FILLER"):
         continue
     box = sizes[inst.cell.name].transformed(inst.trans)
     if inst.cell.name.startswith("fakeram"):

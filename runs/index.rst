@@ -306,3 +306,12 @@ A dash means that the stage did not measure the figure.
      - 0 (deck)
      - 19,742
      - ``fifth_pass_eco.rst``
+   * - slew ECO with buffers, changed nets routed alone, swaps after it, finished, sign-off command
+     - final (SIGNOFF FAIL: routing, DRC; slew open), not in the default path
+     - 7.8
+     - 0
+     - 2.6
+     - 
+     - 203 (deck), 647 router markers
+     - 19,764
+     - ``slew_eco.rst``

@@ -8,7 +8,7 @@ size from the current picture. It is one flat ASAP7 block at 1.0 GHz with eight
 256 x 64 SRAM banks, an APB4 register port on its own 200 MHz clock, and a 528-bit
 loop-filter bus of a neighbouring block that crosses it through two register stages.
 
-![Placement of the third pass, cells coloured by unit: the window manager (red) around and under the bank row (dark grey), the command unit (orange) in the south-west, the APB registers and configuration shadow (brown, yellow) in the south-east, the horizontal filter (green), the vertical filter (blue), the row file (purple) in its framed fence in the north-east, and the bus registers (cyan) in columns at the west and east edges](runs/place_layout.png)
+![Finished layout of the default flow (the fifth pass after its timing ECO, `make final-image`), cells coloured by unit without fill: the window manager (red) around and under the row of eight banks (dark grey, pairs abutting), the command unit (orange) in the south-west, the APB registers and configuration shadow (brown, yellow) in the south-east, the horizontal filter (green), the vertical filter (blue) in the north-west, the row file (purple) in its framed fence in the north-east, and the bus registers (cyan) in columns at the west and east edges](runs/final_layout.png)
 
 The design is **not signed off**. The RTL is frozen at commit 1f472f5. The last run of
 the sign-off command (`runs/fifth_pass_eco.rst`, `make signoff` on commit 33889c3)
@@ -63,9 +63,14 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
   route; an ECO with 37 buffers, whose second detailed route went over the whole die
   and stopped with DRT-1231 (a pin without an access point) after 2.5 hours; and the
   present ECO by threshold-voltage swaps, which keeps every wire and took the SS count
-  from 121 to 58. Closing the rest needs buffers or larger drivers on those nets and a
-  detailed route after them, about 3 to 4 hours at fourteen threads, or a slew margin
-  in the global route's repair, which costs the whole route again.
+  from 121 to 58. A fourth, the slew ECO with 100 buffers (`make slew slew-vt`,
+  `runs/slew_eco.rst`), routed only the nets that it changed or freed, with every other
+  net held as a special net. Its sign-off run left 11 pins at SS on one net that it had
+  routed again (worst 328.1 ps) and none at TT or FF, with slack still met, but the DRC
+  check failed on 203 M2 and M3 corner-to-corner spacing markers between new and held
+  wires, a rule that the router did not apply to the held special nets. It is therefore
+  not in the default path. That rule and the freed nets' slew are what a next attempt
+  has to handle (`runs/slew_eco.rst`).
 - So there is no SIGNOFF PASS, and release 1.0 has not been made (`doc/release.rst`).
 - Not changed yet: the row file's read path (the worst setup path of the second pass
   met at global route without a change), the clock gates' placement ahead of the tree
@@ -92,11 +97,13 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 | `make sim` | the bench in Verilator without the sign-off command |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make cts route eco finish` | clock tree, routing, timing ECO and finishing stages (`DROUTE_END_ITER` limits the detailed route) |
-| `make eco` | timing ECO on the routed database by threshold-voltage swaps, which keep every wire; finishing starts from it (`FINISH_INPUT=5_route.odb` skips it) |
+| `make eco` | timing ECO on the routed database by threshold-voltage swaps, which keep every wire; finishing starts from it (`FINISH_INPUT` names another database) |
+| `make slew slew-vt` | slew ECO with buffers, which routes only the changed nets and those it frees beside the new cells, with every other net held as a special net, then threshold-voltage swaps after it; not in the default path (`FINISH_INPUT=5_slew_vt.odb` takes it), because its first result broke the M2 and M3 corner-to-corner spacing (`runs/slew_eco.rst`) |
+| `make final-image` | `runs/final_layout.png`, the finished layout's cells coloured by unit |
 | `make views` | hand-off views: LEF, Liberty at SS and FF, netlists, SPEF, SDC, GDS, pin map and manifest |
 | `make model` | the Murphi models of the window protocol (needs the `rumur` package) |
 | `make cases` | regenerate the test cases from the reference model |
-| `make signoff` | every stage to the GDS, then `signoff run signoff/rpr.toml --record` and the own checks (scan shift, four-state run, region and SLVT share on the final database, floorplan and scan) |
+| `make signoff` | every stage to the GDS and the hand-off views, then `signoff run signoff/rpr.toml --record` and the own checks (scan shift, four-state run, region and SLVT share on the final database, floorplan and scan) |
 | `make release` | the hand-off views from the final database, then every step of `make signoff` with `--release` in place of `--record` (the sign-off command refuses both together), so that its record check compares the figures with `runs/signoff.csv` (`doc/release.rst`) |
 
 The tools needed are OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys
@@ -109,9 +116,11 @@ build folder reruns only the stages whose inputs changed. From an empty folder,
 `make signoff` is expected to take about seven hours on 15 cores, most of it in the
 detailed route, which took 4.3 hours at fourteen threads and peaked at 37.2 GB in the
 fifth pass and cannot be resumed once stopped (`runs/fourth_pass.rst`,
-`runs/fifth_pass.rst`). The timing ECO then takes about 7 minutes, finishing 8
-minutes, the sign-off command about 42 minutes and 12.5 GB, and the own checks about
-10 minutes (`runs/fifth_pass_eco.rst`).
+`runs/fifth_pass.rst`). The timing ECO then takes about 7 minutes, finishing 6 to 8
+minutes, the views 6 minutes, the sign-off command about 42 minutes and 12.5 GB, and
+the own checks about 10 minutes (`runs/fifth_pass_eco.rst`, `runs/slew_eco.rst`). The
+slew ECO, outside the default path, took 2.6 hours in three routing rounds at up to
+32.6 GB (`runs/slew_eco.rst`).
 
 ## Documents
 
