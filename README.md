@@ -11,15 +11,18 @@ loop-filter bus of a neighbouring block that crosses it through two register sta
 ![Finished layout of the default flow (the fifth pass after its timing ECO, `make final-image`), cells coloured by unit without fill: the window manager (red) around and under the row of eight banks (dark grey, pairs abutting), the command unit (orange) in the south-west, the APB registers and configuration shadow (brown, yellow) in the south-east, the horizontal filter (green), the vertical filter (blue) in the north-west, the row file (purple) in its framed fence in the north-east, and the bus registers (cyan) in columns at the west and east edges](runs/final_layout.png)
 
 The design is **not signed off**. The RTL is frozen at commit 1f472f5. The last run of
-the sign-off command (`runs/fifth_pass_eco.rst`, `make signoff` on commit 33889c3)
-judged the fifth pass's routed database after its timing ECO: **SIGNOFF OPEN**, 27
+the sign-off command on the flow's default path (`runs/fifth_pass_eco.rst`, `make
+signoff` on commit 33889c3) judged the fifth pass's routed database after its timing
+ECO: **SIGNOFF OPEN**, 27
 checks passed, among them slack (SS setup +5.6 ps, FF hold +1.6 ps), routing (0
 violations), DRC (0), LVS, clocks, IR drop and power. One check is open on
 `signoff/pending`: electrical, with 58 pins over the 320 ps slew limit at SS (worst
 352.6 ps), 46 at TT and 76 at FF. The ECO swaps cells between the kit's
 threshold-voltage variants, which share their outline and pins, so it keeps every
-routed wire; the slew that is left needs buffers and a second detailed route. Figures
-below name the run that gave them.
+routed wire; the slew that is left needs buffers and a second detailed route. A slew
+ECO with buffers that routes only the nets it changes (`runs/slew_eco.rst`) left 11
+pins at SS, but its sign-off run failed routing and DRC on corner-to-corner spacing,
+so it is outside the default path. Figures below name the run that gave them.
 
 ## Targets and measured results
 
