@@ -101,8 +101,11 @@ signoff-run: finish views
 # check compares the release's figures with runs/signoff.csv, which an
 # earlier make signoff wrote. Its rebuilt check compares the committed
 # Liberty views with the ones that this target has just built, so commit
-# those first (doc/release.rst).
-release: views
+# those first (doc/release.rst). The views are removed first, so that the
+# release always builds them again from the final database.
+release:
+	rm -rf $(VIEW_OUT)
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # final netlist for the four-state run
