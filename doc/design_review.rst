@@ -259,9 +259,10 @@ that the data showed and what was done. The run records hold the figures.
        minutes left 11 pins at SS on one net that it had routed again (worst 328.1 ps)
        and none at TT or FF, with slack met, but its sign-off run failed DRC on 203 M2
        and M3 corner-to-corner spacing markers between new and held wires, so it is
-       not in the default path. Slack closed; slew open.
+       not in the default path. Slack closed; slew open, and listed in the release
+       with its best figure in the default path.
      - ``runs/third_pass.rst``, ``runs/fifth_pass.rst``, ``runs/fifth_pass_eco.rst``,
-       ``runs/slew_eco.rst``
+       ``runs/slew_eco.rst``, ``runs/release_1_0.rst``
    * - C8
      - Clock pin slew reached 61.8 ps at TT on row file slot registers.
      - low
@@ -282,8 +283,9 @@ that the data showed and what was done. The run records hold the figures.
      - medium
      - The rows were removed. Each remaining row names the run that measured it: after
        the fifth pass's timing ECO, electrical alone, the only check open in its
-       sign-off run.
-     - ``signoff/pending``, ``runs/fifth_pass_eco.rst``
+       sign-off run. The record run of release 1.0 (commit 1abbbe0) gave the same
+       verdict with that row alone.
+     - ``signoff/pending``, ``runs/fifth_pass_eco.rst``, ``runs/release_1_0.rst``
    * - C11
      - The layout picture showed every metal and could not be read.
      - low

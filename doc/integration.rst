@@ -9,14 +9,15 @@ loop-filter bus crosses it from west to east. The interface specification gives 
 behaviour at the ports and registers. This note gives what you need to place, connect,
 time, power and test the block in the chip.
 
-The block is not signed off yet. Every measured figure below names the run that made
-it. The last run of the sign-off command judged the fifth pass's routed database after
-its timing ECO (run record *Fifth pass, timing ECO*, in ``runs/``): every check but
-slew passed. Where a figure below says "fifth pass", it comes from that run, or from
-the same pass before its ECO where the ECO cannot have moved it (the ECO only swaps 31
-cells between threshold-voltage variants and keeps every wire). The hand-off views,
-the final timing and the final IR drop come from the release run, which will replace
-these figures.
+This note goes with release 1.0 (release notes, *Version 1.0*). The block is not
+signed off: every check of the sign-off command passed but slew, which is open (see
+Known limits). Every measured figure below names the run that made it. The release
+runs (run record *Release 1.0*, in ``runs/``) judged the fifth pass's routed database
+after its timing ECO and gave the same figures as that pass's own sign-off run (run
+record *Fifth pass, timing ECO*). Where a figure below says "fifth pass", it comes
+from those runs, or from the same pass before its ECO where the ECO cannot have moved
+it (the ECO only swaps 31 cells between threshold-voltage variants and keeps every
+wire). The hand-off views of the release are built from that database.
 
 Pins
 ----
@@ -386,7 +387,7 @@ took the power of the bench workload, 65.6 mW in all. Each bank was counted at i
 Liberty power plus the 3 mW, about 5.9 mW per bank. The share below is taken against
 the 0.70 V of the typical corner, at which the sign-off command takes the power.
 
-.. list-table:: Static IR drop (fifth pass, sign-off run before the timing ECO)
+.. list-table:: Static IR drop (fifth pass after the timing ECO, release sign-off run; the same before the ECO)
    :header-rows: 1
 
    * - Net
@@ -407,7 +408,7 @@ Against the 0.63 V of the SS corner the same drops are 0.70% and 2.18%. The seco
 pass had 10.0 mV on ``VSS``. The fifth pass's worst ``VSS`` drop lies at a delay
 buffer of the window's clock tree at (148.8, 57.8) um, just above the bank row. The banks'
 power rests on their typical-only Liberty, so these figures are estimates. The
-final drop comes from the release run.
+release runs gave the same drops (run record *Release 1.0*).
 
 Scan
 ----
@@ -497,7 +498,10 @@ Their SPEF holds placement estimates and their clock latency is that of an unrou
 tree, so you must not balance the top's clock to them. The views were written as
 trials from the fifth pass's final database before and after its timing ECO, and
 ``make views-check`` passed on both (run records *Fifth pass* and *Fifth pass, timing
-ECO*). None is committed until a database is signed off.
+ECO*). The release runs built them again from the same database after the ECO, and
+their SS and FF Liberty files are committed in ``views/``; the sign-off command's
+rebuilt check compares each new build with those (run record *Release 1.0*, with the
+manifest).
 
 Row file region check
 ---------------------
@@ -563,7 +567,8 @@ bad inputs that fail.
 Known limits
 ------------
 
-- The block is not signed off. The fifth pass's database after its timing ECO passed
+- The block is not signed off; release 1.0 was made with the sign-off command's
+  verdict as it stands. The fifth pass's database after its timing ECO passed
   every check of the sign-off command but slew: setup at SS +5.6 ps, hold at FF
   +1.6 ps, DRC, LVS and routing clean, and its ``bus_out`` ports met their budget (the
   worst output setup slack at SS was +177 ps, at ``scan_out[2]``). 58 pins at SS, 46

@@ -315,3 +315,21 @@ A dash means that the stage did not measure the figure.
      - 203 (deck), 647 router markers
      - 19,764
      - ``slew_eco.rst``
+   * - release 1.0, record run (``make signoff`` at 1abbbe0), default path after the timing ECO, build folder kept
+     - final (SIGNOFF OPEN, slew)
+     - 5.6
+     - 0
+     - 1.6
+     - 
+     - 0 (deck)
+     - 13,999.7 cells and 5,617.9 banks (sign-off command)
+     - ``release_1_0.rst``
+   * - release 1.0, release run (``make release`` at 0514c47), same database
+     - final (SIGNOFF FAIL under the release bars: slew)
+     - 5.6
+     - 0
+     - 1.6
+     - 
+     - 0 (deck)
+     - same
+     - ``release_1_0.rst``

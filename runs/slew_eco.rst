@@ -240,6 +240,11 @@ What a next attempt needs
   step, or do not free nets within a few percent of the limit.
 - Time: each round's 0th iteration goes over the whole die (11 to 13 minutes), and pin
   access runs twice (about 5 minutes each).
+- A check of the spliced database by the router's own checker: ``drt::check_drc``
+  over the whole die of ``5_slew.odb``, in one thread, had grown to 30.0 GB after
+  746 s and was ended by the kernel's out-of-memory killer, with a sign-off run
+  beside it, before it printed a marker. Such a check has to run on boxes around the
+  changed nets.
 
 Known weaknesses
 ----------------

@@ -10,46 +10,51 @@ loop-filter bus of a neighbouring block that crosses it through two register sta
 
 ![Finished layout of the default flow (the fifth pass after its timing ECO, `make final-image`), cells coloured by unit without fill: the window manager (red) around and under the row of eight banks (dark grey, pairs abutting), the command unit (orange) in the south-west, the APB registers and configuration shadow (brown, yellow) in the south-east, the horizontal filter (green), the vertical filter (blue) in the north-west, the row file (purple) in its framed fence in the north-east, and the bus registers (cyan) in columns at the west and east edges](runs/final_layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit 1f472f5. The last run of
-the sign-off command on the flow's default path (`runs/fifth_pass_eco.rst`, `make
-signoff` on commit 33889c3) judged the fifth pass's routed database after its timing
-ECO: **SIGNOFF OPEN**, 27
-checks passed, among them slack (SS setup +5.6 ps, FF hold +1.6 ps), routing (0
-violations), DRC (0), LVS, clocks, IR drop and power. One check is open on
-`signoff/pending`: electrical, with 58 pins over the 320 ps slew limit at SS (worst
-352.6 ps), 46 at TT and 76 at FF. The ECO swaps cells between the kit's
-threshold-voltage variants, which share their outline and pins, so it keeps every
-routed wire; the slew that is left needs buffers and a second detailed route. A slew
-ECO with buffers that routes only the nets it changes (`runs/slew_eco.rst`) left 11
-pins at SS, but its sign-off run failed routing and DRC on corner-to-corner spacing,
-so it is outside the default path. Figures below name the run that gave them.
+**Release 1.0** is commit 0514c47 (`doc/release.rst`, `runs/release_1_0.rst`). The
+block is **not signed off**: one check is open. `make signoff` at commit 1abbbe0 judged
+the flow's default path, the fifth pass's routed database after its timing ECO:
+`SIGNOFF OPEN rpr (not signed off): 28 passed; open: electrical`, with slack met in
+both modes at every corner (SS setup +5.6 ps, FF hold +1.6 ps), routing, DRC, LVS,
+clocks, IR drop, power and the rebuilt Liberty views passing, and all six of the
+project's own checks passing. The open item, on `signoff/pending`, is slew: 58 pins
+over the 320 ps limit at SS (worst 352.6 ps), 46 at TT and 76 at FF, on long nets
+whose drivers are SL already. Four attempts are recorded; the last, a slew ECO with
+buffers that routes only the nets it changes (`runs/slew_eco.rst`), left 11 pins at
+SS but broke the corner-to-corner spacing between its new wires and the held ones, so
+it is outside the default path. `make release` at commit 0514c47 gave
+`SIGNOFF FAIL rpr (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults`. Both runs used a kept build folder whose stages were up to date
+by their content stamps; no run from an empty folder was made (about seven hours).
+RTL frozen at commit 1f472f5.
 
 ## Targets and measured results
 
+From the runs of release 1.0: `make signoff` at commit 1abbbe0 and `make release` at
+commit 0514c47 (`runs/release_1_0.rst`), where the table names no other run.
+
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +5.6 ps (`u_window/u_banks/g_bank[7].addr[5]`), TNS 0, after the timing ECO (sign-off command, extracted; slack check PASS); TT +172.3 ps, FF +236.7 ps | `runs/fifth_pass_eco.rst` |
-| Hold at FF | >= 0 | +1.6 ps, same run; TT hold +5.4 ps, SS hold +8.8 ps | `runs/fifth_pass_eco.rst` |
-| Port register skew | within 50 ps of the mean | 35.6 ps worst on clk at SS, 0 of 1,546 port registers over; pclk 6.6 ps (same run; clocks check PASS) | `runs/fifth_pass_eco.rst` |
-| APB clock | 200 MHz | met in the same run | `runs/fifth_pass_eco.rst` |
-| Routing | no overflow, no violation | fifth pass: overflow 0 at global route, 0 violations after the 4th iteration of the detailed route (4.3 hours at 14 threads, 37.2 GB); the ECO keeps every wire; routing check PASS after the ECO | `runs/fifth_pass.rst`, `runs/fifth_pass_eco.rst` |
-| Slew | <= 320 ps | **open**: 58 pins over at SS (worst 352.6 ps), 46 at TT, 76 at FF after the ECO; 121, 62 and 78 before it (second pass: 1,244, worst 631 ps) | `runs/fifth_pass_eco.rst` |
-| 16 x 16 luma block, resident | <= 240 cycles | 213 cycles (`bench_block16_cycles`), also in the full sign-off run after the ECO | bench run `test=workload`, `runs/fifth_pass_eco.rst` |
+| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +5.6 ps (`u_window/u_banks/g_bank[7].addr[5]`), TNS 0, after the timing ECO (sign-off command, extracted; slack check PASS); TT +172.3 ps, FF +236.7 ps | `runs/release_1_0.rst` |
+| Hold at FF | >= 0 | +1.6 ps, same run; TT hold +5.4 ps, SS hold +8.8 ps | `runs/release_1_0.rst` |
+| Port register skew | within 50 ps of the mean | 35.6 ps worst on clk at SS, 0 of 1,546 port registers over; pclk 6.6 ps (same run; clocks check PASS) | `runs/release_1_0.rst` |
+| APB clock | 200 MHz | met in the same run | `runs/release_1_0.rst` |
+| Routing | no overflow, no violation | fifth pass: overflow 0 at global route, 0 violations after the 4th iteration of the detailed route (4.3 hours at 14 threads, 37.2 GB); the ECO keeps every wire; routing check PASS after the ECO | `runs/fifth_pass.rst`, `runs/release_1_0.rst` |
+| Slew | <= 320 ps | **open**: 58 pins over at SS (worst 352.6 ps), 46 at TT, 76 at FF after the ECO; 121, 62 and 78 before it (second pass: 1,244, worst 631 ps) | `runs/release_1_0.rst`, `runs/fifth_pass_eco.rst` |
+| 16 x 16 luma block, resident | <= 240 cycles | 213 cycles (`bench_block16_cycles`), also in the full sign-off run after the ECO | bench run `test=workload`, `runs/release_1_0.rst` |
 | Primed strip throughput | >= 2.0 samples per cycle | 2.000 (lowest of vertical ratios 1, 1/2, 1/8) | same |
 | Bench | every run passes | 16 of 16 items | `signoff --only lock,design,bench` |
-| Bench on netlists | every run passes | 24 of 24 on the synthesized and the final netlists | `runs/fifth_pass_eco.rst` |
-| Equivalence | proved | final netlist proved equal to the synthesized one, and matched to the RTL | `runs/fifth_pass_eco.rst` |
-| Crossings | every crossing listed | every crossing listed, on the final netlist | `runs/fifth_pass_eco.rst` |
+| Bench on netlists | every run passes | 24 of 24 on the synthesized and the final netlists | `runs/release_1_0.rst` |
+| Equivalence | proved | final netlist proved equal to the synthesized one, and matched to the RTL | `runs/release_1_0.rst` |
+| Crossings | every crossing listed | every crossing listed, on the final netlist | `runs/release_1_0.rst` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | 99.72% lines, 99.57% branches | `signoff --only coverage` |
-| Cell count | about 50,000 placed | 84,097 synthesized; 95,374 in the final database after the ECO, plus taps and fill | `runs/fifth_pass_eco.rst` |
+| Cell count | about 50,000 placed | 84,097 synthesized; 95,374 in the final database after the ECO, plus taps and fill | `runs/release_1_0.rst` |
 | Outline | 3:2 from 52% starting utilization | die 224.37 x 149.58 um, core inset 1.08 um, 52.0% | floorplan stage |
-| Row file region | <= 12% of the core, next to the vertical filter | 11.50%, 0 of 8,207 row file cells outside, the nearest vertical filter cell 0.00 um from it, on the final database after the ECO | `runs/fifth_pass_eco.rst` (`make region`) |
-| SLVT share | <= 35% of cells | 20.66% of 95,374 cells on the final database after the ECO | `runs/fifth_pass_eco.rst` (`make vt`) |
-| Scan | 16 chains, 15 on clk and 1 on pclk | 15 x 950 and 649 flops, 14,899 in all, shifted through the final netlist after the ECO | `runs/fifth_pass_eco.rst` (scan-sim) |
+| Row file region | <= 12% of the core, next to the vertical filter | 11.50%, 0 of 8,207 row file cells outside, the nearest vertical filter cell 0.00 um from it, on the final database after the ECO | `runs/release_1_0.rst` (`make region`) |
+| SLVT share | <= 35% of cells | 20.66% of 95,374 cells on the final database after the ECO | `runs/release_1_0.rst` (`make vt`) |
+| Scan | 16 chains, 15 on clk and 1 on pclk | 15 x 950 and 649 flops, 14,899 in all, shifted through the final netlist after the ECO | `runs/release_1_0.rst` (scan-sim) |
 | Early sign-off | constraints and taps | SIGNOFF PARTIAL, 5 of 5 groups pass | `make early` on the third pass's placed database |
-| Static IR drop, power | <= 3% per rail | 1.96% (13.7 mV) on VSS, 0.63% (4.43 mV) on VDD, 65.6 mW on the bench workload (estimates, because the banks' power is only what their Liberty and the specification's figure per bank give) | `runs/fifth_pass_eco.rst` |
-| DRC, LVS, antennas | clean | DRC 0 violations on the 69 of the die's 345 windows that the deck ran on, LVS clean, antennas not applicable (the kit has no antenna rules), after the ECO | `runs/fifth_pass_eco.rst` |
+| Static IR drop, power | <= 3% per rail | 1.96% (13.7 mV) on VSS, 0.63% (4.43 mV) on VDD, 65.6 mW on the bench workload (estimates, because the banks' power is only what their Liberty and the specification's figure per bank give) | `runs/release_1_0.rst` |
+| DRC, LVS, antennas | clean | DRC 0 violations on the 69 of the die's 345 windows that the deck ran on, LVS clean, antennas not applicable (the kit has no antenna rules), after the ECO | `runs/release_1_0.rst` |
 
 The cell count is above the plan's figure because the window's residency tags and
 request queue, the row file's eight 16:1 read ports and the filters' carry-save trees
@@ -74,17 +79,15 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
   wires, a rule that the router did not apply to the held special nets. It is therefore
   not in the default path. That rule and the freed nets' slew are what a next attempt
   has to handle (`runs/slew_eco.rst`).
-- So there is no SIGNOFF PASS, and release 1.0 has not been made (`doc/release.rst`).
-- Not changed yet: the row file's read path (the worst setup path of the second pass
-  met at global route without a change), the clock gates' placement ahead of the tree
-  (far clock pins get buffers of their own instead), and the 2,698 tie cells and 115 constant flip-flops that keeping every module costs
-  (`doc/design_review.rst`, C5, C8, C9).
-- The hand-off views were tried on the second pass's routed database and on the fifth
-  pass's before and after its ECO (`runs/region_check.rst`, `runs/fifth_pass.rst`,
-  `runs/fifth_pass_eco.rst`), not yet on a signed-off one, so none is committed.
-  `make release` builds them and runs every step of `make signoff` with the release
-  bars; on this database it gave `SIGNOFF FAIL rpr (not signed off): 28 passed;
-  failed: electrical` (`doc/release.rst`, `runs/fifth_pass_eco.rst`).
+- So there is no SIGNOFF PASS. Release 1.0 is made with the verdict as the command
+  gave it, because slew has had more than three attempts and stands on
+  `signoff/pending` with its best figure (`doc/release.rst`).
+- The hand-off views are built by `make views` (and again by `make release`) from the
+  default path's final database; the SS and FF Liberty files are committed in
+  `views/`, and the sign-off command's rebuilt check compared the release runs' builds
+  with them (2 of 2). The manifest of the release run is in `runs/release_1_0.rst`.
+- No run started from an empty build folder: the release runs reused the stages that
+  were up to date by their content stamps.
 - The two uncovered branches cannot be reached by a legal command at `LANES` = 2
   (`tb/README.rst`).
 - Timing, power and IR drop that involve the SRAM banks rest on a typical-only Liberty
@@ -107,7 +110,7 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 | `make model` | the Murphi models of the window protocol (needs the `rumur` package) |
 | `make cases` | regenerate the test cases from the reference model |
 | `make signoff` | every stage to the GDS and the hand-off views, then `signoff run signoff/rpr.toml --record` and the own checks (scan shift, four-state run, region and SLVT share on the final database, floorplan and scan) |
-| `make release` | the hand-off views from the final database, then every step of `make signoff` with `--release` in place of `--record` (the sign-off command refuses both together), so that its record check compares the figures with `runs/signoff.csv` (`doc/release.rst`) |
+| `make release` | the hand-off views built again from the final database, then every step of `make signoff` with `--release` in place of `--record` (the sign-off command refuses both together), so that its record check compares the figures with `runs/signoff.csv` (`doc/release.rst`) |
 
 The tools needed are OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys
 with its slang front end, Verilator, Icarus Verilog, Python 3 with NumPy, KLayout, and
