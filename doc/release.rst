@@ -70,5 +70,8 @@ Open items
   (``runs/slew_eco.rst``), left 11 pins at SS (worst 328.1 ps) and none at TT or FF
   in its sign-off run, but failed the DRC check on 203 M2 and M3 corner-to-corner
   spacing markers between its new wires and the held ones, so it is not in the
-  default path. This item is listed here with its best figure in the default path,
-  and does not hold the release.
+  default path. A trial at global route (``runs/groute_slew_trial.rst``) found that a
+  20% slew margin in the global route's repair reaches 14 of the 15 nets, but
+  congested the incremental global route around the row file's clock nets. This item
+  is listed here with its best figure in the default path, and does not hold the
+  release.

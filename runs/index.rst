@@ -333,3 +333,12 @@ A dash means that the stage did not measure the figure.
      - 0 (deck)
      - same
      - ``release_1_0.rst``
+   * - trial: global route of the release's clock tree with a 20% slew margin in its repair (``flow/trial_groute_slew.tcl``), stopped
+     - global route, stopped in the incremental rounds after the repair
+     - -129.2 (before the repair)
+     - -3,730.7 (before the repair)
+     - -14.7 (before the repair)
+     - not reached
+     - 
+     - 
+     - ``groute_slew_trial.rst``

@@ -174,6 +174,11 @@ FF Liberty files built in this run equal the committed ones from the record run 
 for the commit in their header. Every other check passed with the record run's
 figures. The sign-off command's last check ended at 2,371 s.
 
+The sign-off command's bench on the final netlist (its gatesim check, 24 of 24 runs)
+printed ``FIGURE block16_cycles 213`` and ``FIGURE strip_samples_per_cycle 2.000`` in
+each of its four ``test=workload`` runs (``run.test=workload.ones.log`` and
+``run.test=workload.seed1.log`` to ``seed3`` under ``build/signoff/rpr/gatesim/final/``).
+
 The own checks of the same ``make release`` passed 5 of 5 with the record run's
 output (scan shift, four-state run, region ``PASS`` at 11.50%, SLVT share 20.66%,
 floorplan and scan ``PASS: 24 items``), and the target failed on its sign-off step
