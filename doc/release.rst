@@ -70,8 +70,9 @@ Open items
   (``runs/slew_eco.rst``), left 11 pins at SS (worst 328.1 ps) and none at TT or FF
   in its sign-off run, but failed the DRC check on 203 M2 and M3 corner-to-corner
   spacing markers between its new wires and the held ones, so it is not in the
-  default path. A trial at global route (``runs/groute_slew_trial.rst``) found that a
-  20% slew margin in the global route's repair reaches 14 of the 15 nets, but
-  congested the incremental global route around the row file's clock nets. This item
+  default path. Trials at global route (``runs/groute_slew_trial.rst``) found that a
+  slew margin in the global route's repair reaches 11, 12 and 14 of the 15 nets at
+  10%, 15% and 20%, but at 20% congested the incremental global route around the row
+  file's clock nets, and at 10% and 15% missed setup there by 4.9 and 11.1 ps. This item
   is listed here with its best figure in the default path, and does not hold the
   release.

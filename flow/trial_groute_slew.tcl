@@ -11,7 +11,10 @@
 #     flow/trial_groute_slew.tcl
 #
 # The steps are those of the global route stage (route.tcl, ROUTE_STEP=global)
-# but for the margin and the slew reports before and after the repair.
+# but for the margin and the slew reports before and after the repair. They
+# repeat route.tcl's lines instead of sharing a procedure with it, because any
+# change of route.tcl's text makes the build folder's global and detailed
+# routes, which the release rests on, run again (about five hours).
 
 set route_step global
 set stage_input 4_cts.odb

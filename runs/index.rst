@@ -342,3 +342,21 @@ A dash means that the stage did not measure the figure.
      - 
      - 
      - ``groute_slew_trial.rst``
+   * - trial: the same with a 10% slew margin
+     - global route
+     - -4.9
+     - -4.9
+     - 8.5
+     - 
+     - 
+     - 
+     - ``groute_slew_trial.rst``
+   * - trial: the same with a 15% slew margin
+     - global route
+     - -11.1
+     - -23.2
+     - -25.4
+     - 
+     - 
+     - 
+     - ``groute_slew_trial.rst``

@@ -79,11 +79,11 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
   wires, a rule that the router did not apply to the held special nets. It is therefore
   not in the default path. That rule and the freed nets' slew are what a next attempt
   has to handle (`runs/slew_eco.rst`). A trial at global route
-  (`runs/groute_slew_trial.rst`) found that a 20% slew margin in the global route's
-  repair reaches 14 of the 15 nets before the detailed route, but its 202 buffers
-  congested the incremental global route around the row file's clock nets, and the
-  trial was stopped; the fix at the cause needs that tuned and a whole new detailed
-  route.
+  (`runs/groute_slew_trial.rst`) found that a slew margin in the global route's
+  repair reaches 11, 12 and 14 of the 15 nets at 10%, 15% and 20%; at 20% its 202
+  buffers congested the incremental global route around the row file's clock nets and
+  the trial was stopped, and at 10% and 15% setup missed by 4.9 and 11.1 ps at global
+  route. The fix at the cause needs that stage tuned and a whole new detailed route.
 - So there is no SIGNOFF PASS. Release 1.0 is made with the verdict as the command
   gave it, because slew has had more than three attempts and stands on
   `signoff/pending` with its best figure (`doc/release.rst`).
