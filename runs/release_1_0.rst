@@ -10,8 +10,9 @@ threshold-voltage swaps (*Fifth pass, timing ECO*), finished from ``5_eco.odb``.
 How the runs were made
 ----------------------
 
-Both runs used a clean checkout (no local changes) over the build folder kept from
-the earlier runs. Every stage up to finishing was up to date by its content stamps, so
+Both runs started from a clean checkout (no local changes; while the release run's
+sign-off command ran, documents of the work tree were edited, and nothing that the
+build or the checks read) over the build folder kept from the earlier runs. Every stage up to finishing was up to date by its content stamps, so
 ``make`` did not rerun synthesis, placement, the clock tree, the routes, the ECO or
 finishing. It removed nothing but the views, which both runs built again from
 ``build/flow/6_final.odb``. A run from an empty build folder was **not** made: its
