@@ -12,7 +12,7 @@ BACK_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(FLOW_OUT) NUM_CORES=$(BACK_THREADS)
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   /usr/bin/time -f '%C: %e s elapsed, %M kB peak' \
   openroad -exit -no_init -no_splash -threads $(BACK_THREADS)
-BACK_COMMON = flow/cts_corners.tcl flow/cts_skew.tcl flow/scan_restitch.tcl constraints/rpr_func.sdc
+BACK_COMMON = flow/cts_corners.tcl flow/parasitics.tcl flow/cts_skew.tcl flow/scan_restitch.tcl constraints/rpr_func.sdc
 
 # As before the clock tree, each stage depends on a stamp of its scripts'
 # content, not on their dates, so that a new checkout over a kept build
@@ -32,6 +32,13 @@ $(STAMPS)/slew.sha: FORCE
 
 $(STAMPS)/slew_vt.sha: FORCE
 	@scripts/stamp.sh $@ flow/eco_slew_vt.tcl flow/eco_common.tcl $(BACK_COMMON)
+
+# The ECO route's stamp covers the change list, its name and the demo's net
+# count too, so that a new list reruns the stage.
+$(STAMPS)/eco_route.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@echo '$(ECO_CHANGES) $(ECO_DEMO_BUFFERS)' | cmp -s - $(STAMPS)/eco_route_input.txt || echo '$(ECO_CHANGES) $(ECO_DEMO_BUFFERS)' > $(STAMPS)/eco_route_input.txt
+	@scripts/stamp.sh $@ flow/eco_route.tcl flow/eco_incremental.tcl flow/eco_common.tcl flow/routing_layers.tcl $(BACK_COMMON) $(STAMPS)/eco_route_input.txt $(ECO_CHANGES)
 
 # The finishing stage's stamp covers the name of its input database too, so
 # that a change of FINISH_INPUT reruns it.
@@ -97,6 +104,20 @@ $(FLOW_OUT)/5_slew.odb: $(FLOW_OUT)/5_eco.odb $(STAMPS)/slew.sha
 $(FLOW_OUT)/5_slew_vt.odb: private BACK_THREADS = $(ECO_THREADS)
 $(FLOW_OUT)/5_slew_vt.odb: $(FLOW_OUT)/5_slew.odb $(STAMPS)/slew_vt.sha
 	$(BACK_RUN) -log $(FLOW_OUT)/logs/5_slew_vt.log flow/eco_slew_vt.tcl
+
+# New and resized cells on the routed database, with an incremental route
+# (flow/eco_route.tcl): ECO_CHANGES=FILE names a change list, and
+# ECO_DEMO_BUFFERS=N buffers the N nets with the worst slew at SS instead.
+# The stage is not in the default path, because its detailed route still
+# goes over the whole die: FINISH_INPUT stays 5_eco.odb, and
+# FINISH_INPUT=5_eco_route.odb finishes this stage's result.
+.PHONY: eco-route
+eco-route: $(FLOW_OUT)/5_eco_route.odb
+
+$(FLOW_OUT)/5_eco_route.odb: private BACK_THREADS = $(ECO_THREADS)
+$(FLOW_OUT)/5_eco_route.odb: $(FLOW_OUT)/5_eco.odb $(STAMPS)/eco_route.sha
+	ECO_CHANGES='$(ECO_CHANGES)' ECO_DEMO_BUFFERS='$(ECO_DEMO_BUFFERS)' \
+	  $(BACK_RUN) -log $(FLOW_OUT)/logs/5_eco_route.log flow/eco_route.tcl
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/$(FINISH_INPUT) $(STAMPS)/finish.sha
 	FINISH_INPUT=$(FINISH_INPUT) $(BACK_RUN) -log $(FLOW_OUT)/logs/6_finish.log flow/finish.tcl

@@ -28,7 +28,7 @@ read_db $flow_out/$stage_input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
-source $platform_dir/setRC.tcl
+source flow/parasitics.tcl
 
 # Read the constraints, then free scan_en as the earlier stages do, so that
 # the shift paths are repaired too.
@@ -153,6 +153,124 @@ proc pad_cells {} {
   foreach inst [$group getInsts] {
     dpl::set_padding_inst $inst 3 3
   }
+}
+
+# Repair slew, load and wire length in three passes, so that the buffers of
+# each pass can be counted by the reason that added them: the Liberty limits
+# alone, then the wire length limit, then the margins below the limits. The
+# values are set in flow/parasitics.tcl with their reasons.
+proc repair_nets {stage} {
+  set passes [list \
+    limit {} \
+    wire_length [list -max_wire_length $::repair_max_wire_length] \
+    margin [list -max_wire_length $::repair_max_wire_length \
+              -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin]]
+  set all_new [dict create]
+  set start [cell_names]
+  foreach {reason options} $passes {
+    set before [cell_names]
+    repair_design {*}$options
+    set by_unit [dict create]
+    set added 0
+    foreach cell [get_cells -hierarchical *] {
+      set name [get_full_name $cell]
+      if {![dict exists $before $name]} {
+        dict set all_new $name $reason
+        dict incr by_unit [unit_of $name]
+        incr added
+      }
+    }
+    puts "$stage repair, $reason: $added new cells, by unit: [lsort -stride 2 -index 0 $by_unit]"
+  }
+  set renamed [name_fence_repeaters $start]
+  puts "$stage repair: [dict size $all_new] new cells, $renamed row file repeaters outside the fence renamed"
+}
+
+# Repair slew with the margins again after hold repair. A delay cell that
+# hold repair puts beside its driver can drive the whole wire to the load: a
+# trial left an HB4xp67 driving 38.7 um at 330 ps on the estimates.
+proc repair_hold_nets {} {
+  set before_repair [cell_names]
+  repair_design -max_wire_length $::repair_max_wire_length \
+    -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+  set added [expr {[llength [get_cells -hierarchical *]] - [dict size $before_repair]}]
+  set renamed [name_fence_repeaters $before_repair]
+  puts "repair after hold: $added new cells, $renamed row file repeaters outside the fence renamed"
+}
+
+# Return the unit of a cell, the first part of its hierarchical name.
+proc unit_of {name} {
+  if {[regexp {^(u_[A-Za-z0-9_]+)/} $name -> unit]} {
+    return $unit
+  }
+  return top
+}
+
+# Give repair buffers of the row file that lie outside its fence a name of
+# the top level, so that they stay on the long nets from the row file to the
+# vertical filter instead of joining the fence group. A repeater on a net
+# that leaves the fence serves the wire between two units, as a repeater at a
+# boundary does in a hierarchical flow. With the u_rowfile name, join_fence
+# pulled such buffers back into the fence, and the long wire stayed.
+proc name_fence_repeaters {before} {
+  set fence [lindex [[$::block findRegion rowfile_fence] getBoundaries] 0]
+  set renamed 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![string match "u_rowfile/*" $name] || [dict exists $before $name] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+      continue
+    }
+    while {[$::block findInst rowfile_repeater_$::rowfile_repeaters] ne "NULL"} {
+      incr ::rowfile_repeaters
+    }
+    $inst rename rowfile_repeater_$::rowfile_repeaters
+    incr renamed
+  }
+  return $renamed
+}
+set rowfile_repeaters 0
+
+# Pins over the slew limit at either corner, as report_check_types lists them.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The cell that drives the net of a pin.
+proc driver_of {pin_name} {
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+    return [get_full_name [get_cells -of_objects $driver]]
+  }
+  return ""
+}
+
+# Count the pins over a slew bound at either corner and the nets they lie on.
+# The bound is set for the design while the pins are listed, and the kit's
+# 320 ps limit is set back after it.
+proc count_slew_over {tag bound} {
+  set_max_transition $bound [current_design]
+  set pins [slew_violators]
+  set_max_transition 320 [current_design]
+  set drivers [dict create]
+  foreach pin $pins {
+    dict incr drivers [driver_of $pin]
+  }
+  puts [format "%s: %d pins over %.0f ps on %d nets" $tag [llength $pins] $bound [dict size $drivers]]
+  return [llength $pins]
 }
 
 # Print the stage's wall time.

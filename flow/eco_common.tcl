@@ -89,30 +89,6 @@ proc db_inst {name} {
   return [sta::sta_to_db_inst $cell]
 }
 
-# Pins over the slew limit at either corner, as report_check_types lists them.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# The cell that drives the net of a pin.
-proc driver_of {pin_name} {
-  set pin [get_pins $pin_name]
-  set net [get_nets -of_objects $pin]
-  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-    return [get_full_name [get_cells -of_objects $driver]]
-  }
-  return ""
-}
-
 # Print the drivers of the nets that still have pins over the slew limit.
 proc report_slew_drivers {pins} {
   set drivers [dict create]

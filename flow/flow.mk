@@ -42,16 +42,19 @@ STAMPS = $(FLOW_OUT)/stamps
 FORCE:
 
 $(STAMPS)/synth.sha: FORCE
-	@scripts/stamp.sh $@ $(FLOW_RTL) design.json flow/config.mk flow/flow.mk constraints/rpr_func.sdc
+	@scripts/stamp.sh $@ $(FLOW_RTL) design.json flow/config.mk flow/flow.mk flow/synth_keep.tcl constraints/rpr_func.sdc
 
 # Placement reads both corners through the clock tree stage's setup.
 $(STAMPS)/place.sha: FORCE
-	@scripts/stamp.sh $@ flow/place.tcl flow/config.mk flow/cts_corners.tcl flow/routing_layers.tcl $(FLOW_COMMON)
+	@scripts/stamp.sh $@ flow/place.tcl flow/config.mk flow/cts_corners.tcl flow/parasitics.tcl flow/routing_layers.tcl $(FLOW_COMMON)
 
 $(STAMPS)/%.sha: FORCE
 	@scripts/stamp.sh $@ flow/$*.tcl flow/config.mk $(FLOW_COMMON)
 
+# Clear the synthesis results first, because ORFS judges them by the dates of
+# the sources alone and would keep them after a change of settings.
 $(FLOW_OUT)/1_synth.odb: $(STAMPS)/synth.sha
+	$(ORFS_MAKE) clean_synth
 	$(ORFS_MAKE) synth
 	touch $@
 

@@ -124,8 +124,13 @@ set hold_cells [lmap cell [get_cells -hierarchical *] {
 set_dont_touch $hold_cells
 
 # Give the database the routing layers of the routing stage, which the
-# routability mode reads and the floorplan check holds to M7.
+# routability mode reads and the floorplan check holds to M7. The mode's
+# congestion estimate keeps 1.0's adjustments (a quarter of every layer and
+# half of M2), because it inflates cells where that estimate is congested,
+# and the routing stages' adjustments are judged at global route alone.
 source flow/routing_layers.tcl
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
 
 # Place for timing and for routability. The routability mode inflates cells
 # where the estimated wire density is high. The global router's congestion
@@ -135,7 +140,12 @@ source flow/routing_layers.tcl
 # target density of 0.7, and its global route overflowed, while the first
 # pass, at 0.6 without padding, had none. Only the row file's cells are
 # padded now, in legalization (pad_cells).
-global_placement -timing_driven -routability_driven -density 0.6 -skip_initial_place
+# Place at a target density of 0.5, just above the 48% of the free core that
+# the cells outside the fence take at this point. At 0.6, 1.0's global
+# route database had its south band at 60 to 81% cells in 10 um windows,
+# where most of the detailed router's markers lay, while 3,800 um2 in the
+# north-west and south-east corners stayed nearly empty.
+global_placement -timing_driven -routability_driven -density 0.5 -skip_initial_place
 estimate_parasitics -placement
 
 # Let legalization move the bus registers onto free sites.
@@ -149,13 +159,16 @@ repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 estimate_parasitics -placement
 
-# repair
-repair_design
+# Repair with margin here, so that the clock tree, the hold repair and the
+# global route see the buffers. In 1.0 this repair and the global route's
+# worked to the limits, and 15 long nets that the estimates put under them
+# went over the slew limit after extraction.
+repair_nets place
 
 # Put repair buffers that landed in the row file fence into its group, so
-# that legalization leaves them there. Buffers that repair put on the row
-# file's own nets join it too, wherever they landed, because every cell of
-# u_rowfile must lie in the fence.
+# that legalization leaves them there. Cells of u_rowfile join it wherever
+# they lie, because every cell of the row file must lie in the fence; repair
+# buffers outside the fence already have top-level names (repair_nets).
 set region [$block findRegion rowfile_fence]
 set fence [lindex [$region getBoundaries] 0]
 set group [lindex [$region getGroups] 0]

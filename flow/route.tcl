@@ -23,25 +23,28 @@ if {$route_step eq "global"} {
   report_port_skew $reports/5_groute_skew.txt
   report_corners 5_groute
 
-  # Repair what the routed wires moved, unless GROUTE_REPAIR=0. On the
-  # overflowing second-pass database, repair_design's first round spent over
-  # 30 minutes in the global router's incremental congestion rounds, so that
-  # pass left the repair to the ECO stage on the routed database.
+  # Repair what the routed wires moved, unless GROUTE_REPAIR=0. Slew and
+  # load are repaired with the placement stage's margins, then setup, then
+  # hold at both corners with the HB delay cells freed again. The setup and
+  # hold margins cover what extraction took from the estimates, because any
+  # cell that the ECO adds later costs a second detailed route. In 1.0,
+  # extraction took 9.7 ps from FF hold at a 10 ps margin, because the
+  # estimate overstates the short nets of hold paths (median capacitance
+  # 1.68 times the extracted), so the hold margin is now 15 ps.
+  set slew_bound [expr {320.0 * (100 - $repair_slew_margin) / 100}]
   if {![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)} {
-    # Repair slew and load, then setup, then hold at both corners with the
-    # HB delay cells freed again. The margins cover what extraction took
-    # from the first pass's estimates (38 ps of setup, 8 ps of hold), because
-    # any cell that the ECO changes later costs a second detailed route. On
-    # the fourth pass's clock tree the setup repair stopped at +3.8 ps on one
-    # bank's address clock gate enable, with every other endpoint over 34 ps,
-    # and hold reached +9.2 ps at FF.
+    count_slew_over 5_groute 320
+    count_slew_over 5_groute $slew_bound
     global_route -start_incremental
-    repair_design
+    repair_nets groute
     repair_timing -setup -setup_margin 40 -repair_tns 100
     set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    set before_hold [cell_names]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 10 -setup_margin 40
+    repair_timing -hold -hold_margin 15 -setup_margin 40
     set_dont_use $delay_cells
+    count_hold_cells $before_hold
+    repair_hold_nets
     join_fence
     detailed_placement -max_displacement {80 50}
     check_placement -verbose
@@ -49,6 +52,31 @@ if {$route_step eq "global"} {
     estimate_parasitics -global_routing
     report_port_skew $reports/5_groute_skew_repaired.txt
     report_corners 5_groute_repaired
+
+    # Repair slew once more where the incremental route lengthened wires
+    # past the margin, and hold on what that moved.
+    if {[count_slew_over 5_groute_repaired $slew_bound]} {
+      global_route -start_incremental
+      set before_round [cell_names]
+      repair_design -max_wire_length $repair_max_wire_length \
+        -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+      name_fence_repeaters $before_round
+      set before_hold [cell_names]
+      unset_dont_use $delay_cells
+      repair_timing -hold -hold_margin 15 -setup_margin 40
+      set_dont_use $delay_cells
+      count_hold_cells $before_hold
+      repair_hold_nets
+      join_fence
+      detailed_placement -max_displacement {80 50}
+      check_placement -verbose
+      global_route -end_incremental -congestion_report_file $reports/5_groute_congestion_repair2.rpt
+      estimate_parasitics -global_routing
+      report_corners 5_groute_repaired2
+    }
+    count_slew_over 5_groute_final 320
+    count_slew_over 5_groute_final 290
+    count_slew_over 5_groute_final $slew_bound
   }
 
   # Write the database.

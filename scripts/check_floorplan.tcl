@@ -103,8 +103,21 @@ set ratio [expr {$die_width / $die_height}]
 item [expr {abs($ratio - 1.5) <= 0.003}] "outline 3:2, long side west-east" \
   [format "die %.3f x %.3f um, ratio %.4f" $die_width $die_height $ratio]
 
-# Measure the starting utilization on the synthesized netlist, because the
-# outline is sized from it and placement adds buffers and taps.
+# Hold the fixed outline to the synthesis it was sized from, whose cell and
+# bank areas flow/config.mk records, and measure the present synthesized
+# netlist against it. The outline stays fixed after the RTL freeze, so a
+# netlist with fewer cells may start below the target, but never more than
+# a point above it.
+set frozen_cells [flow_setting $config_mk {^\s*export\s+OUTLINE_CELL_AREA\s*\??=\s*([0-9.]+)}]
+set frozen_banks [flow_setting $config_mk {^\s*export\s+OUTLINE_BANK_AREA\s*\??=\s*([0-9.]+)}]
+if {$target_utilization eq "" || $frozen_cells eq "" || $frozen_banks eq ""} {
+  item 0 "outline sizing" "the flow states no target or no outline areas"
+} else {
+  set outline_utilization [expr {100.0 * ($frozen_cells + $frozen_banks) / $core_area}]
+  item [expr {abs($outline_utilization - $target_utilization) <= 1.0}] "outline sizing" \
+    [format "%.1f%% of a %.0f um2 core from %.0f um2 of cells and %.0f um2 of banks, target %.1f%% within 1 point" \
+       $outline_utilization $core_area $frozen_cells $frozen_banks $target_utilization]
+}
 set synth_db [odb::dbDatabase_create]
 odb::read_db $synth_db $synth_file
 set synth_area 0.0
@@ -116,9 +129,9 @@ set start_utilization [expr {100.0 * $synth_area / $core_area}]
 if {$target_utilization eq ""} {
   item 0 "starting utilization" "the flow states no target"
 } else {
-  item [expr {abs($start_utilization - $target_utilization) <= 1.0}] "starting utilization" \
-    [format "%.1f%% of a %.0f um2 core from %s, target %.1f%% within 1 point" \
-       $start_utilization $core_area [file tail $synth_file] $target_utilization]
+  item [expr {$start_utilization <= $target_utilization + 1.0}] "starting utilization" \
+    [format "%.1f%% of a %.0f um2 core from %s, at most %.1f%%" \
+       $start_utilization $core_area [file tail $synth_file] [expr {$target_utilization + 1.0}]]
 }
 
 # Report the placed utilization for the record.
