@@ -295,3 +295,64 @@ that the data showed and what was done. The run records hold the figures.
        pass's routed picture is ``runs/fifth_pass_routed.png``.
      - ``runs/final_layout.png``, ``runs/place_layout.png``,
        ``runs/fifth_pass_routed.png``
+   * - C12
+     - The global route's estimate was up to 58 ps short of the extracted slew on long
+       nets, and its layer values had not been compared with extraction.
+     - high
+     - Compared per net on the 1.0 rebuild (``flow/correlate.tcl``,
+       ``scripts/correlate.py``): long signal nets are within 6% in median slew, and the
+       misses are a tail of nets up to 40% short from coupling. A length-weighted fit
+       of the layers lowered M2 to absorb the estimate's pin stubs and made that tail
+       worse, so the global route keeps the platform's values and the margins of C13
+       and C14 carry the tail. The placement estimate is scaled by extraction's totals
+       (R 1.30, C 1.135).
+     - ``runs/closure_1_1.rst``
+   * - C13
+     - Placement repaired to the limits, with no margin, fan-out limit or wire length
+       limit, and every ``u_rowfile`` repair buffer joined the fence wherever it lay.
+     - high
+     - Placement repairs with 20% slew and capacitance margins and a 160 um wire
+       length limit, counted by reason and unit. A fan-out limit of 24 or 64 made
+       buffer chains and cost up to 285 ps of setup, so there is none. Repeaters on
+       nets that leave the fence are not row file cells: outside the fence they take a
+       top-level name and stay out of its group. Fence fill 29.8% after the tree,
+       densest window 37.4% at placement and 44.6% after the tree.
+     - ``runs/closure_1_1.rst``, ``flow/parasitics.tcl``
+   * - C14
+     - The global route's repair worked to the limits, once.
+     - high
+     - Same margins as placement, setup at 40 ps and hold at 15 ps (extraction took
+       9.7 ps from 1.0's FF hold at 10), slew again after hold repair, and a second
+       round where pins stay over 256 ps.
+     - ``runs/closure_1_1.rst``
+   * - C15
+     - The detailed route took 4.3 hours at 14 threads, with 33,143 markers after its
+       0th iteration, over half on M2.
+     - high
+     - The markers gathered where the south band held 60 to 81% cells while two
+       corners stayed empty, and the global route used 14% of M5 and 5% of M7. The
+       global route now keeps 65% of M2, 50% of M3 and 15% above free, and global
+       placement targets a density of 0.5. The detailed route then took 1.66 hours
+       at 14 threads with 28,038 markers after its 0th iteration; part of the gain
+       against 1.0 is not the flow's, since a rebuild of 1.0 also ran faster than 1.0
+       did.
+     - ``runs/closure_1_1.rst``
+   * - C16
+     - An ECO that adds cells needed a full second detailed route.
+     - medium
+     - ``make eco-route`` makes listed changes on the routed database with an
+       incremental route, outside the default path. Tested on the small example only.
+     - ``runs/closure_1_1.rst``
+   * - C17
+     - The release was never rebuilt from an empty build folder.
+     - high
+     - Open: see the run record.
+     - ``runs/closure_1_1.rst``
+   * - C18
+     - Keeping every module cost 2,698 tie cells and 115 constant flip-flops (C9).
+     - low
+     - The carry-save levels and window queues are flattened and constants cross the
+       kept modules: tie loads 2,730 to 86, constant flip-flops 115 to 10, equivalence
+       and the netlist bench pass. The floorplan check now holds the outline to the
+       synthesis it was sized from.
+     - ``runs/synth_constants.rst``, floorplan and scan check

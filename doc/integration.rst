@@ -499,9 +499,10 @@ tree, so you must not balance the top's clock to them. The views were written as
 trials from the fifth pass's final database before and after its timing ECO, and
 ``make views-check`` passed on both (run records *Fifth pass* and *Fifth pass, timing
 ECO*). The release runs built them again from the same database after the ECO, and
-their SS and FF Liberty files are committed in ``views/``; the sign-off command's
-rebuilt check compares each new build with those (run record *Release 1.0*, with the
-manifest).
+their SS and FF Liberty files were committed in ``views/`` at commit 0514c47 (run
+record *Release 1.0*, with the manifest). They were taken out of the tree with the
+flow's changes after release 1.0, because they describe its layout; take them from
+that commit for a top built on release 1.0.
 
 Row file region check
 ---------------------

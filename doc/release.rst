@@ -23,8 +23,9 @@ folder whose stages were up to date by their content stamps; a run from an empty
 folder (about seven hours) was not made.
 
 The hand-off views are in ``build/flow/views/`` after ``make views``; the two Liberty
-files are committed in ``views/`` and the manifest of the release run is in
-``runs/release_1_0.rst``.
+files were committed in ``views/`` at commit 0514c47 and the manifest of the release
+run is in ``runs/release_1_0.rst``. They were taken out of the tree with the flow's
+changes after the release, because they describe its layout.
 
 How the release is made
 -----------------------

@@ -65,14 +65,15 @@ $(FLOW_OUT)/5_groute.odb: $(FLOW_OUT)/4_cts.odb $(STAMPS)/groute.sha
 
 # Give the detailed route its own thread count. At 12 threads the second
 # pass peaked at 34.7 GB of the machine's 47 GB and the fourth at 35.2 GB,
-# and the fourth pass's 1st iteration used 11.4 cores on average.
-$(FLOW_OUT)/5_route.odb: private BACK_THREADS = $(ROUTE_THREADS)
+# and the fourth pass's 1st iteration used 11.4 cores on average. The
+# override keeps it when BACK_THREADS is given on make's command line.
+$(FLOW_OUT)/5_route.odb: private override BACK_THREADS = $(ROUTE_THREADS)
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_groute.odb
 	ROUTE_STEP=detail $(BACK_RUN) -log $(FLOW_OUT)/logs/5_route.log flow/route.tcl
 
 # Give the ECO its own thread count, kept private so that the stages it
 # depends on do not inherit it.
-$(FLOW_OUT)/5_eco.odb: private BACK_THREADS = $(ECO_THREADS)
+$(FLOW_OUT)/5_eco.odb: private override BACK_THREADS = $(ECO_THREADS)
 $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/5_route.odb $(STAMPS)/eco.sha
 	ECO_STEP=extract $(BACK_RUN) -log $(FLOW_OUT)/logs/5_eco_extract.log flow/eco.tcl
 	$(BACK_RUN) -log $(FLOW_OUT)/logs/5_eco.log flow/eco.tcl
@@ -82,7 +83,7 @@ $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/5_route.odb $(STAMPS)/eco.sha
 # back, then extract and compare. The routing step ends with status 3 when
 # markers are left on held nets, which it frees for the next of up to three
 # rounds.
-$(FLOW_OUT)/5_slew.odb: private BACK_THREADS = $(ECO_THREADS)
+$(FLOW_OUT)/5_slew.odb: private override BACK_THREADS = $(ECO_THREADS)
 $(FLOW_OUT)/5_slew.odb: $(FLOW_OUT)/5_eco.odb $(STAMPS)/slew.sha
 	SLEW_STEP=prep $(BACK_RUN) -log $(FLOW_OUT)/logs/5_slew_prep.log flow/eco_slew.tcl
 	rm -f $(FLOW_OUT)/5_slew_retry.txt $(FLOW_OUT)/5_slew_freed.txt
@@ -101,7 +102,7 @@ $(FLOW_OUT)/5_slew.odb: $(FLOW_OUT)/5_eco.odb $(STAMPS)/slew.sha
 # their first result broke the kit's M2 and M3 corner-to-corner spacing
 # between rerouted and held wires, which the router did not check against
 # the held special nets (runs/slew_eco.rst).
-$(FLOW_OUT)/5_slew_vt.odb: private BACK_THREADS = $(ECO_THREADS)
+$(FLOW_OUT)/5_slew_vt.odb: private override BACK_THREADS = $(ECO_THREADS)
 $(FLOW_OUT)/5_slew_vt.odb: $(FLOW_OUT)/5_slew.odb $(STAMPS)/slew_vt.sha
 	$(BACK_RUN) -log $(FLOW_OUT)/logs/5_slew_vt.log flow/eco_slew_vt.tcl
 
@@ -114,7 +115,7 @@ $(FLOW_OUT)/5_slew_vt.odb: $(FLOW_OUT)/5_slew.odb $(STAMPS)/slew_vt.sha
 .PHONY: eco-route
 eco-route: $(FLOW_OUT)/5_eco_route.odb
 
-$(FLOW_OUT)/5_eco_route.odb: private BACK_THREADS = $(ECO_THREADS)
+$(FLOW_OUT)/5_eco_route.odb: private override BACK_THREADS = $(ECO_THREADS)
 $(FLOW_OUT)/5_eco_route.odb: $(FLOW_OUT)/5_eco.odb $(STAMPS)/eco_route.sha
 	ECO_CHANGES='$(ECO_CHANGES)' ECO_DEMO_BUFFERS='$(ECO_DEMO_BUFFERS)' \
 	  $(BACK_RUN) -log $(FLOW_OUT)/logs/5_eco_route.log flow/eco_route.tcl

@@ -360,3 +360,39 @@ A dash means that the stage did not measure the figure.
      - 
      - 
      - ``groute_slew_trial.rst``
+   * - 1.0 rebuild from an empty build folder (scripts of 71b918c), detailed route stopped after its 1st iteration
+     - detailed route, 1st iteration
+     - 3.8 (global route)
+     - 0
+     - 9.2 (global route)
+     - 0
+     - 33,143 router markers after the 0th iteration, 5,296 after the 1st
+     - 19,742
+     - ``closure_1_1.rst``
+   * - trial A: new synthesis, margins and layer shares, placement density 0.6
+     - global route; 0th iteration of the detailed route
+     - 10.8
+     - 0
+     - 8.9
+     - 0
+     - 30,976 router markers after the 0th iteration
+     - 
+     - ``closure_1_1.rst``
+   * - run B: the flow at 16c7809 (placement density 0.5, repair after hold)
+     - global route
+     - 18.6
+     - 0
+     - 14.8
+     - 0
+     - 
+     - 19,324
+     - ``closure_1_1.rst``
+   * - run B, detailed route, timing ECO (nothing to change) and finishing, flow's own extraction
+     - final (not judged by the sign-off command)
+     - 15.0
+     - 0
+     - 4.6
+     - 0
+     - 0 router markers after the 6th iteration
+     - 19,324
+     - ``closure_1_1.rst``

@@ -26,6 +26,19 @@ it is outside the default path. `make release` at commit 0514c47 gave
 by their content stamps; no run from an empty folder was made (about seven hours).
 RTL frozen at commit 1f472f5.
 
+**Since release 1.0** the flow has been changed for closure (`runs/closure_1_1.rst`):
+synthesis without the constant cells, slew and capacitance repair with a 20% margin at
+placement and global route, more of M2 and M3 kept free for the detailed router, and a
+lower placement density. The table below is still release 1.0's, because no
+`make signoff` has yet run on the new flow. Its run at commit 16c7809
+reached global route with no overflow, no pin over 256 ps on the estimates, SS setup
++18.6 ps and FF hold +14.8 ps (1.0: 124 pins over 320 ps before its repair).
+Its detailed route took 5,974 s at 14 threads (1.0: 15,486 s) and ended with 0
+markers, and on the extracted parasitics SS setup was +15.0 ps, FF hold +4.6 ps and
+no pin was over the slew limit at SS or FF, so the timing ECO changed nothing
+(`runs/closure_1_1_layout.png`). That database has not yet been judged by the sign-off
+command in a `make signoff` from an empty build folder, which is the next run.
+
 ## Targets and measured results
 
 From the runs of release 1.0: `make signoff` at commit 1abbbe0 and `make release` at
@@ -88,9 +101,11 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
   gave it, because slew has had more than three attempts and stands on
   `signoff/pending` with its best figure (`doc/release.rst`).
 - The hand-off views are built by `make views` (and again by `make release`) from the
-  default path's final database; the SS and FF Liberty files are committed in
-  `views/`, and the sign-off command's rebuilt check compared the release runs' builds
-  with them (2 of 2). The manifest of the release run is in `runs/release_1_0.rst`.
+  default path's final database. Release 1.0's SS and FF Liberty files were committed
+  in `views/` at commit 0514c47, with `[[rebuilt]]` entries that compared each build
+  with them; both were taken out with the flow's changes, because they describe 1.0's
+  layout, and the next release commits its own. The manifest of the release run is in
+  `runs/release_1_0.rst`.
 - No run started from an empty build folder: the release runs reused the stages that
   were up to date by their content stamps.
 - The two uncovered branches cannot be reached by a legal command at `LANES` = 2
@@ -109,6 +124,7 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make cts route eco finish` | clock tree, routing, timing ECO and finishing stages (`DROUTE_END_ITER` limits the detailed route) |
 | `make eco` | timing ECO on the routed database by threshold-voltage swaps, which keep every wire; finishing starts from it (`FINISH_INPUT` names another database) |
+| `make eco-route` | ECO with new or resized cells on the routed database (`ECO_CHANGES=FILE`, or `ECO_DEMO_BUFFERS=N`), legalized alone and routed incrementally; not in the default path (`runs/closure_1_1.rst`) |
 | `make slew slew-vt` | slew ECO with buffers, which routes only the changed nets and those it frees beside the new cells, with every other net held as a special net, then threshold-voltage swaps after it; not in the default path (`FINISH_INPUT=5_slew_vt.odb` takes it), because its first result broke the M2 and M3 corner-to-corner spacing (`runs/slew_eco.rst`) |
 | `make final-image` | `runs/final_layout.png`, the finished layout's cells coloured by unit |
 | `make views` | hand-off views: LEF, Liberty at SS and FF, netlists, SPEF, SDC, GDS, pin map and manifest |
@@ -124,10 +140,11 @@ SIGNOFF PASS counts as signed off. `build/` may be a link to a folder elsewhere.
 
 Every stage depends on a stamp of its scripts' content, so a new checkout over a kept
 build folder reruns only the stages whose inputs changed. From an empty folder,
-`make signoff` is expected to take about seven hours on 15 cores, most of it in the
-detailed route, which took 4.3 hours at fourteen threads and peaked at 37.2 GB in the
-fifth pass and cannot be resumed once stopped (`runs/fourth_pass.rst`,
-`runs/fifth_pass.rst`). The timing ECO then takes about 7 minutes, finishing 6 to 8
+`make signoff` is expected to take about four hours on 15 cores with the present flow,
+from its stage times: the detailed route, which cannot be resumed once stopped
+(`runs/fourth_pass.rst`), took 1.66 hours at fourteen threads and peaked at 36.5 GB,
+and the global route 35 minutes (`runs/closure_1_1.rst`); release 1.0's detailed route
+took 4.3 hours (`runs/fifth_pass.rst`). The timing ECO then takes about 7 minutes, finishing 6 to 8
 minutes, the views 6 minutes, the sign-off command about 42 minutes and 12.5 GB, and
 the own checks about 10 minutes (`runs/fifth_pass_eco.rst`, `runs/slew_eco.rst`). The
 slew ECO, outside the default path, took 2.6 hours in three routing rounds at up to
