@@ -373,8 +373,69 @@ and pins over the slew limit at either corner)::
    eco: 0 cells swapped: 0 for slew, 0 for setup, 0 for hold
 
 against SS setup -12.2 ps, FF hold -0.5 ps and 131 pins over the limit at either
-corner (worst 378.4 ps) before 1.0's ECO. The flow times SS and FF only; TT and the sign-off command's own extraction were
-not judged on run B.
+corner (worst 378.4 ps) before 1.0's ECO.
+
+The sign-off command then judged run B's finished database over its build folder,
+without ``--record`` (``signoff run signoff/rpr.toml -j 14``, 1,754 s, 12.6 GB), so
+this is not the run from an empty folder that C17 asks for::
+
+   FAIL  electrical   13 of 14 items passed, 610 s
+           fail pending/*: nothing fails under the pending row rpr:electrical: remove the row
+   FAIL  record       15 of 17 items passed, 0 s
+           fail cell_area_um2: 13582, recorded as 14000 (within 280)
+           fail synth_cells: 82344, recorded as 84097 (within 1.68e+03)
+   SIGNOFF FAIL rpr (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed. The record check compares with release 1.0's
+``runs/signoff.csv``, which a ``make signoff`` with ``--record`` rewrites; the cell
+area and count moved with C18. The pending row was removed, since nothing fails under
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command)
+     - Release 1.0
+     - Run B
+   * - setup WNS func SS / TT / FF (ps)
+     - +5.6 / +172.3 / +236.7
+     - +15.0 / +182.7 / +237.6
+   * - hold WNS func SS / TT / FF (ps)
+     - +8.8 / +5.4 / +1.6
+     - +9.8 / +7.4 / +4.6
+   * - setup WNS shift SS / TT / FF (ps)
+     - +420.9 / +626.3 / +735.4
+     - +413.5 / +621.1 / +732.2
+   * - TNS
+     - 0
+     - 0
+   * - slew: pins over 320 ps at SS / TT / FF, worst
+     - 58 / 46 / 76, 352.6 ps
+     - 0 / 0 / 0, 285.5 ps at SS
+   * - port register skew, clk at SS
+     - 35.6 ps
+     - 41.3 ps (0 of 1,542 over 50 ps)
+   * - clock pin slew at TT
+     - 28.9 ps
+     - 25.2 ps
+   * - IR drop VDD / VSS
+     - 0.63% / 1.96%
+     - 0.57% (3.96 mV) / 1.73% (12.1 mV)
+   * - power on the workload
+     - 65.6 mW
+     - 65.5 mW
+   * - routing, DRC, LVS
+     - clean
+     - 0 violations, 0 opens, 0 shorts; deck clean on 69 of 345 windows; LVS 0 opens,
+       0 shorts, 0 of 1,686 ports unlabelled
+   * - cell area (sign-off command)
+     - 14,000 um2
+     - 13,582 um2
+
+The own checks on the same database all passed: ``SCAN PASS: 16 chains, 14650 flops,
+1198 clk and 2396 pclk shift cycles``, ``XSIM PASS``, ``region: PASS`` (11.49% of the
+core, 0 of 8,278 row file cells outside), ``vt: SLVT share 17.94% of 92610 cells
+(limit 35%)`` and ``FLOORPLAN PASS: 25 items``.
 
 C18: cells that serve no function
 ---------------------------------
@@ -396,9 +457,9 @@ an outline area of 9,000 um2 it failed (44.6%).
 Not run
 -------
 
-- ``make signoff`` from an empty build folder, the views and ``make release`` of 1.1
-  (C17), so slew stays on ``signoff/pending`` until the sign-off command judges a new
-  database.
+- ``make signoff`` from an empty build folder, with ``--record``, the views and
+  ``make release`` of 1.1 (C17). Run B's sign-off figures come from a run over its
+  kept build folder without ``--record``.
 - The routed ECO stage (C16) on this block; it needs a routed database of the new
   flow and the machine to itself for its measurement.
 - The rerun after DRT-1231 in the routed ECO stage.

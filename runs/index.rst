@@ -388,11 +388,20 @@ A dash means that the stage did not measure the figure.
      - 19,324
      - ``closure_1_1.rst``
    * - run B, detailed route, timing ECO (nothing to change) and finishing, flow's own extraction
-     - final (not judged by the sign-off command)
+     - final
      - 15.0
      - 0
      - 4.6
      - 0
      - 0 router markers after the 6th iteration
      - 19,324
+     - ``closure_1_1.rst``
+   * - run B's final database, sign-off command without ``--record``, build folder kept
+     - final (SIGNOFF FAIL: record against 1.0's, and the pending row with nothing under it)
+     - 15.0
+     - 0
+     - 4.6
+     - 
+     - 0 (deck)
+     - 13,582 cells and 5,617.9 banks (sign-off command)
      - ``closure_1_1.rst``

@@ -16,7 +16,7 @@ the flow's default path, the fifth pass's routed database after its timing ECO:
 `SIGNOFF OPEN rpr (not signed off): 28 passed; open: electrical`, with slack met in
 both modes at every corner (SS setup +5.6 ps, FF hold +1.6 ps), routing, DRC, LVS,
 clocks, IR drop, power and the rebuilt Liberty views passing, and all six of the
-project's own checks passing. The open item, on `signoff/pending`, is slew: 58 pins
+project's own checks passing. The open item, then on `signoff/pending`, was slew: 58 pins
 over the 320 ps limit at SS (worst 352.6 ps), 46 at TT and 76 at FF, on long nets
 whose drivers are SL already. Four attempts are recorded; the last, a slew ECO with
 buffers that routes only the nets it changes (`runs/slew_eco.rst`), left 11 pins at
@@ -36,8 +36,15 @@ reached global route with no overflow, no pin over 256 ps on the estimates, SS s
 Its detailed route took 5,974 s at 14 threads (1.0: 15,486 s) and ended with 0
 markers, and on the extracted parasitics SS setup was +15.0 ps, FF hold +4.6 ps and
 no pin was over the slew limit at SS or FF, so the timing ECO changed nothing
-(`runs/closure_1_1_layout.png`). That database has not yet been judged by the sign-off
-command in a `make signoff` from an empty build folder, which is the next run.
+(`runs/closure_1_1_layout.png`). The sign-off command, run on that database over its
+kept build folder without `--record`, gave `SIGNOFF FAIL rpr (not signed off): 27
+passed; failed: electrical, record`: every slew, capacitance, slack, clock, routing,
+DRC, LVS, IR drop and power item passed (worst slew 285.5 ps at SS, 0 pins over at
+every corner), electrical failed only on its pending row, under which nothing failed
+any more, so the row was removed, and record failed on cell area and synthesized cell
+count against release 1.0's `runs/signoff.csv` (13,582 against 14,000 um2, 82,344
+against 84,097 cells, from the removal of the constant cells). `make signoff` from an
+empty build folder, which writes a new record, is the next run.
 
 ## Targets and measured results
 
@@ -76,38 +83,23 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 
 ## What is open
 
-- Slew (`signoff/pending`): after the timing ECO, 58 pins are over the 320 ps limit at
-  SS (worst 352.6 ps), 46 at TT and 76 at FF, on 15 long nets whose drivers are SL
-  already (the request queue's entry data bit 32 alone has 38 pins). Global route
-  estimates were up to 58 ps short of the extracted slew on such nets, so the global
-  route's repair did not see them. Three attempts were made: the repair at global
-  route; an ECO with 37 buffers, whose second detailed route went over the whole die
-  and stopped with DRT-1231 (a pin without an access point) after 2.5 hours; and the
-  present ECO by threshold-voltage swaps, which keeps every wire and took the SS count
-  from 121 to 58. A fourth, the slew ECO with 100 buffers (`make slew slew-vt`,
-  `runs/slew_eco.rst`), routed only the nets that it changed or freed, with every other
-  net held as a special net. Its sign-off run left 11 pins at SS on one net that it had
-  routed again (worst 328.1 ps) and none at TT or FF, with slack still met, but the DRC
-  check failed on 203 M2 and M3 corner-to-corner spacing markers between new and held
-  wires, a rule that the router did not apply to the held special nets. It is therefore
-  not in the default path. That rule and the freed nets' slew are what a next attempt
-  has to handle (`runs/slew_eco.rst`). A trial at global route
-  (`runs/groute_slew_trial.rst`) found that a slew margin in the global route's
-  repair reaches 11, 12 and 14 of the 15 nets at 10%, 15% and 20%; at 20% its 202
-  buffers congested the incremental global route around the row file's clock nets and
-  the trial was stopped, and at 10% and 15% setup missed by 4.9 and 11.1 ps at global
-  route. The fix at the cause needs that stage tuned and a whole new detailed route.
-- So there is no SIGNOFF PASS. Release 1.0 is made with the verdict as the command
-  gave it, because slew has had more than three attempts and stands on
-  `signoff/pending` with its best figure (`doc/release.rst`).
+- Slew in release 1.0: after its timing ECO, 58 pins are over the 320 ps limit at SS
+  (worst 352.6 ps), 46 at TT and 76 at FF, on 15 long nets. Four attempts after the
+  detailed route are recorded (`runs/fifth_pass_eco.rst`, `runs/slew_eco.rst`,
+  `runs/groute_slew_trial.rst`). The flow since then repairs with a 20% margin at
+  placement and global route, and its run B had no pin over the limit at any corner
+  in the sign-off command (`runs/closure_1_1.rst`), so `signoff/pending` is empty.
+- So there is no SIGNOFF PASS yet. Release 1.0 was made with the verdict as the
+  command gave it, because slew had had more than three attempts (`doc/release.rst`).
 - The hand-off views are built by `make views` (and again by `make release`) from the
   default path's final database. Release 1.0's SS and FF Liberty files were committed
   in `views/` at commit 0514c47, with `[[rebuilt]]` entries that compared each build
   with them; both were taken out with the flow's changes, because they describe 1.0's
   layout, and the next release commits its own. The manifest of the release run is in
   `runs/release_1_0.rst`.
-- No run started from an empty build folder: the release runs reused the stages that
-  were up to date by their content stamps.
+- No run has started from an empty build folder: release 1.0's runs reused the stages
+  that were up to date by their content stamps, and run B was built stage by stage
+  over its own folder.
 - The two uncovered branches cannot be reached by a legal command at `LANES` = 2
   (`tb/README.rst`).
 - Timing, power and IR drop that involve the SRAM banks rest on a typical-only Liberty
