@@ -33,6 +33,10 @@ commit named, each in a folder of its own.
      - 16c7809, 5 threads to global route, 14 in the detailed route and the ECO
      - global route, detailed route, timing ECO and finishing
 
+Run B's placement ran before one comment of ``flow/place.tcl`` was reworded for
+commit 16c7809; no command changed, and the placement stage's content stamp was
+renewed by hand so that the later stages did not run again.
+
 A first start of the 1.0 rebuild's detailed route ran at 8 threads instead of 12,
 because ``BACK_THREADS=8`` on make's command line overrode the route stage's own
 thread count; it was stopped after pin access and started again at 10 threads.
