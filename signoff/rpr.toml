@@ -148,3 +148,13 @@ max = 224.38
 figure = "die_height_um"
 min = 149.57
 max = 149.59
+
+# Hand-off Liberty views, committed from make views on the final database and
+# compared with each new build (doc/release.rst, How the release is made)
+[[rebuilt]]
+committed = "views/rpr_ss.lib"
+built = "build/flow/views/rpr_ss.lib"
+
+[[rebuilt]]
+committed = "views/rpr_ff.lib"
+built = "build/flow/views/rpr_ff.lib"
