@@ -333,10 +333,10 @@ that the data showed and what was done. The run records hold the figures.
        corners stayed empty, and the global route used 14% of M5 and 5% of M7. The
        global route now keeps 65% of M2, 50% of M3 and 15% above free, and global
        placement targets a density of 0.5. The detailed route then took 1.66 hours
-       at 14 threads with 28,038 markers after its 0th iteration; part of the gain
-       against 1.0 is not the flow's, since a rebuild of 1.0 also ran faster than 1.0
-       did.
-     - ``runs/closure_1_1.rst``
+       at 14 threads with 28,038 markers after its 0th iteration, and 1.99 hours with
+       the same markers in the record run of release 1.1; part of the gain against 1.0
+       is not the flow's, since a rebuild of 1.0 also ran faster than 1.0 did.
+     - ``runs/closure_1_1.rst``, ``runs/release_1_1.rst``
    * - C16
      - An ECO that adds cells needed a full second detailed route.
      - medium
@@ -346,8 +346,11 @@ that the data showed and what was done. The run records hold the figures.
    * - C17
      - The release was never rebuilt from an empty build folder.
      - high
-     - Open: see the run record.
-     - ``runs/closure_1_1.rst``
+     - ``make signoff`` from an empty build folder at 3674df9, alone on the machine,
+       took 14,407 s and gave SIGNOFF PASS with the own checks passing. Its views and
+       record were committed at 05d2304 and ``make release`` ran there over the same
+       build folder.
+     - ``runs/release_1_1.rst``
    * - C18
      - Keeping every module cost 2,698 tie cells and 115 constant flip-flops (C9).
      - low

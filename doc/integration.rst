@@ -9,15 +9,13 @@ loop-filter bus crosses it from west to east. The interface specification gives 
 behaviour at the ports and registers. This note gives what you need to place, connect,
 time, power and test the block in the chip.
 
-This note goes with release 1.0 (release notes, *Version 1.0*). The block is not
-signed off: every check of the sign-off command passed but slew, which is open (see
-Known limits). Every measured figure below names the run that made it. The release
-runs (run record *Release 1.0*, in ``runs/``) judged the fifth pass's routed database
-after its timing ECO and gave the same figures as that pass's own sign-off run (run
-record *Fifth pass, timing ECO*). Where a figure below says "fifth pass", it comes
-from those runs, or from the same pass before its ECO where the ECO cannot have moved
-it (the ECO only swaps 31 cells between threshold-voltage variants and keeps every
-wire). The hand-off views of the release are built from that database.
+This note goes with release 1.1 (release notes, *Version 1.1*). The block is signed
+off: ``make signoff`` from an empty build folder at commit 3674df9 gave SIGNOFF PASS
+and passed the project's own checks, and ``make release`` at commit 05d2304 judged the
+same database under the release bars (run record *Release 1.1*, in ``runs/``). Where
+a figure below says "release 1.1", it comes from those runs. The hand-off views of the
+release are built from that database. Figures of release 1.0 are kept where they
+explain a choice, and say so.
 
 Pins
 ----
@@ -27,11 +25,11 @@ bus, the north edge carries the prediction port, and every other signal pin is o
 south edge. Pins on the north and south edges are M5 shapes of 0.024 x 0.084 um.
 Bus pins on M4 are 0.240 x 0.024 um and bus pins on M6 are 0.240 x 0.032 um. The
 table gives pin centres along the edge, from the block's lower left corner, as
-``flow/pin_map.tcl`` reported them in the pin map of the views written from the
-fifth pass's final database before its ECO. The third pass's placed database gave the
-same figures, and no later stage moves a pin.
+``flow/pin_map.tcl`` reported them in the pin map of the views written from
+release 1.1's final database. Release 1.0's final database and the third pass's placed
+database gave the same figures, and no stage after the floorplan moves a pin.
 
-.. list-table:: Pin groups (fifth pass, final database)
+.. list-table:: Pin groups (release 1.1, final database)
    :header-rows: 1
 
    * - Ports
@@ -131,7 +129,7 @@ The bus pins run over the full height of both edges. Bit ``i`` of ``bus_in`` and
 block. At the height of the bank row the banks block M1 to M4, so those bits are on
 M6, placed between the block's M6 supply straps.
 
-.. list-table:: Loop-filter bus pins (third pass, placed database; the fifth pass keeps them)
+.. list-table:: Loop-filter bus pins (third pass, placed database; release 1.1 keeps them)
    :header-rows: 1
 
    * - Bits
@@ -167,22 +165,22 @@ Clocks
      - Shift period
      - Setup uncertainty
      - Hold uncertainty
-     - Mean arrival at the registers, SS / FF (fifth pass)
+     - Mean arrival at the registers, SS / FF (release 1.1)
    * - ``clk``
      - 1.0 ns
      - 10 ns
      - 30 ps
      - 8 ps
-     - 418 / 264 ps
+     - 436 / 272 ps
    * - ``pclk``
      - 5.0 ns
      - 10 ns
      - 150 ps
      - 150 ps
-     - 208 / 118 ps
+     - 212 / 120 ps
 
 The arrivals are the mean latency from the clock pin to the block's registers,
-measured by the sign-off command with extracted parasitics in the fifth pass. The
+measured by the sign-off command with extracted parasitics in release 1.1. The
 clock trees are inside the block, and the timing models carry them as minimum and
 maximum clock tree paths.
 
@@ -192,10 +190,10 @@ lies inside it (see the Clock-domain crossings document). No port path runs from
 clock to the other, so the chip needs no exception between them for this block.
 
 The port budgets below are counted from the mean arrival, so the spread of the port
-registers around it matters. The sign-off bar is 50 ps. The fifth pass's sign-off
-run measured 35.6 ps on ``clk`` at SS, with none of the 1,546 port registers over
-(the worst at ``u_window/u_request/skid_count[1]``), and 6.6 ps on ``pclk`` (none of
-84 over). The second pass had 43.7 ps on ``clk``.
+registers around it matters. The sign-off bar is 50 ps. The sign-off run of release
+1.1 measured 41.3 ps on ``clk`` at SS, with none of the 1,542 port registers over
+(the worst at ``u_vfilter/pred_data[0]``), and 9.5 ps on ``pclk`` (none of 85 over).
+Release 1.0 had 35.6 ps on ``clk``.
 
 Timing at the boundary
 ----------------------
@@ -267,17 +265,15 @@ Hold at FF
 Hold is checked at the FF corner (0.77 V, 0 C) with the 0 ps minimum delays above and
 the hold uncertainty of each clock. Because the budgets start at the mean arrival, the
 data at an input pin must stay stable after the edge at the block's clock pin for up
-to about the block's insertion delay, 264 ps on ``clk`` at FF in the fifth pass. You
+to about the block's insertion delay, 272 ps on ``clk`` at FF in release 1.1. You
 must either clock the block's pin earlier than your own registers by that delay or
 delay the data. The release models give the exact hold arc of every input.
 
-Inside the block, the fifth pass's sign-off run after its timing ECO met hold at FF
-with +1.6 ps, at the scan input of ``u_hfilter/h1_sample[21]`` fed by the bus register
-``u_bus_pipe/bus_out[291]``. Before the ECO it had missed by 0.5 ps at one endpoint
-(bank 6 write data bit 49 into the bank), which the ECO repaired by moving that
-register to a slower threshold voltage. The output hold slack at FF was +23.5 ps
-(``apb_prdata[2]``). The second pass had missed hold at FF by 68.6 ps on 461
-endpoints.
+Inside the block, the sign-off run of release 1.1 met hold at FF with +4.6 ps, from
+``u_window/u_banks/w2_lane[17]`` to ``u_window/u_banks/seg_lane[17]``. The timing ECO
+found nothing to change. The output hold slack at FF was +25.6 ps (``apb_pready``).
+Release 1.0 met hold at FF with +1.6 ps, and the second pass had missed it by 68.6 ps
+on 461 endpoints.
 
 Resets
 ------
@@ -351,7 +347,7 @@ on M8 and M9, 1.6 um wide on a 10.8 um pitch. Your grid joins them on M8 and M9.
 other metal that you put on those layers over the block must continue the block's
 straps with the same net, width, pitch and offset.
 
-.. list-table:: Supply pins (fifth pass, final database; the third pass gave the same)
+.. list-table:: Supply pins (release 1.1, final database; release 1.0 and the third pass gave the same)
    :header-rows: 1
 
    * - Net
@@ -382,12 +378,12 @@ straps with the same net, width, pitch and offset.
 
 The specification limits static IR drop to 3% per rail, with 3 mW counted for each
 SRAM bank, and the limit is shared between the block and the chip's grid because
-their drops add. The fifth pass's sign-off run fed each net at its 21 M9 straps and
-took the power of the bench workload, 65.6 mW in all. Each bank was counted at its
+their drops add. The sign-off run of release 1.1 fed each net at its 21 M9 straps and
+took the power of the bench workload, 65.5 mW in all. Each bank was counted at its
 Liberty power plus the 3 mW, about 5.9 mW per bank. The share below is taken against
 the 0.70 V of the typical corner, at which the sign-off command takes the power.
 
-.. list-table:: Static IR drop (fifth pass after the timing ECO, release sign-off run; the same before the ECO)
+.. list-table:: Static IR drop (release 1.1, record run)
    :header-rows: 1
 
    * - Net
@@ -395,20 +391,19 @@ the 0.70 V of the typical corner, at which the sign-off command takes the power.
      - Share of the supply
      - Left to the chip's grid
    * - ``VDD``
-     - 4.43 mV, at the clock buffer ``clkbuf_2_1__f_u_hfilter/h1_clk``
-     - 0.63%
-     - 2.37%
+     - 3.96 mV, at bank 1 (``u_window/u_banks/g_bank[1].u_sram/u_ram``)
+     - 0.57%
+     - 2.43%
    * - ``VSS``
-     - 13.7 mV, at the clock buffer ``u_window/delaybuf_3_clk``
-     - 1.96%
-     - 1.04%
+     - 12.1 mV, at the clock delay buffer ``delaybuf_133_clk``
+     - 1.73%
+     - 1.27%
 
 The drop from your supply down to the block's pins must stay within the last column.
-Against the 0.63 V of the SS corner the same drops are 0.70% and 2.18%. The second
-pass had 10.0 mV on ``VSS``. The fifth pass's worst ``VSS`` drop lies at a delay
-buffer of the window's clock tree at (148.8, 57.8) um, just above the bank row. The banks'
-power rests on their typical-only Liberty, so these figures are estimates. The
-release runs gave the same drops (run record *Release 1.0*).
+Against the 0.63 V of the SS corner the same drops are 0.63% and 1.92%. The worst
+``VSS`` drop lies at a delay buffer of the clock tree at (109.4, 59.9) um, just below
+the bank row. Release 1.0 had 13.7 mV on ``VSS``. The banks' power rests on their
+typical-only Liberty, so these figures are estimates.
 
 Scan
 ----
@@ -423,26 +418,30 @@ There are 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``, with one
      - Clock
      - Flip-flops per chain
      - Output
-   * - 0 to 14
+   * - 0, 2, 5, 7, 10, 12
      - ``clk``
-     - 950
+     - 934
      - true
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+     - ``clk``
+     - 933
+     - inverted
    * - 15
      - ``pclk``
      - 649
      - inverted
 
-Every scan flip-flop inverts, so chain 15, whose length is odd, returns its data
-inverted. A full load takes 950 ``clk`` cycles and 649 ``pclk`` cycles. ``scan_en``
-drives the scan enable of all 14,899 flip-flops and the test enable of all 384 clock
-gates, and it must be 0 in functional mode. The chains have no lock-up latches,
+Every scan flip-flop inverts, so a chain whose length is odd returns its data
+inverted. A full load takes 934 ``clk`` cycles and 649 ``pclk`` cycles. ``scan_en``
+drives the scan enable of all 14,650 flip-flops and the test enable of all 386 clock
+gates (384 from synthesis and two that placement cloned), and it must be 0 in
+functional mode. The chains have no lock-up latches,
 because no chain mixes the two clocks. After the clock tree is built, the ``clk``
 chains are stitched again in order of clock arrival, each keeping its own flip-flops,
 and links longer than 50 um get buffers.
 
-The project's scan shift simulation passed through all 16 chains on the fifth pass's
-final netlist after its timing ECO (14,899 flip-flops, 1,214 ``clk`` and 2,428
-``pclk`` shift cycles). Only shift is constrained, and there is no capture mode and no
+The project's scan shift simulation passed through all 16 chains on release 1.1's
+final netlist (14,650 flip-flops, 1,198 ``clk`` and 2,396 ``pclk`` shift cycles). Only shift is constrained, and there is no capture mode and no
 test pattern.
 
 Hand-off views
@@ -495,14 +494,11 @@ assume, so their hold is optimistic by that delay if you also time your own driv
 You can write early views from the clock tree database, for example with
 ``make build/views_early/rpr_ff.lib VIEW_INPUT=4_cts.odb VIEW_OUT=build/views_early``.
 Their SPEF holds placement estimates and their clock latency is that of an unrouted
-tree, so you must not balance the top's clock to them. The views were written as
-trials from the fifth pass's final database before and after its timing ECO, and
-``make views-check`` passed on both (run records *Fifth pass* and *Fifth pass, timing
-ECO*). The release runs built them again from the same database after the ECO, and
-their SS and FF Liberty files were committed in ``views/`` at commit 0514c47 (run
-record *Release 1.0*, with the manifest). They were taken out of the tree with the
-flow's changes after release 1.0, because they describe its layout; take them from
-that commit for a top built on release 1.0.
+tree, so you must not balance the top's clock to them. Both release 1.1 runs built the
+views from the final database and ``make views-check`` passed. The SS and FF Liberty
+files of the record run are committed in ``views/`` (commit 05d2304), and the run
+record *Release 1.1* gives the manifest. Release 1.0's Liberty files are at commit
+0514c47, for a top built on that release.
 
 Row file region check
 ---------------------
@@ -543,16 +539,15 @@ environment.
      - largest gap from the region to the nearest neighbour cell
 
 The region is the one that holds most of the row file's cells. Every line that the
-script prints starts with ``region:``. On the fifth pass's final database after its
-timing ECO it printed (the same as before the ECO)::
+script prints starts with ``region:``. On release 1.1's final database it printed::
 
    region: reading build/flow/6_final.odb
-   region: u_rowfile has 8207 cells, u_vfilter has 15715
-   region: rowfile_fence area 3767.0 um2, core 32758.2 um2, 11.50% (limit 12%)
-   region: 0 of 8207 row file cells outside the region
-   region: 515 cells of other units inside the region
-   region: nearest u_vfilter cell 0.00 um from the region (u_vfilter/g_lane\[0\].lane_sample\[103\]$_DFF_P_), 133 within 2.0 um, 7 inside
-   region: centre of the u_vfilter cells outside (73.30, 128.62) um, 66.67 um from the region
+   region: u_rowfile has 8278 cells, u_vfilter has 13963
+   region: rowfile_fence area 3764.8 um2, core 32758.2 um2, 11.49% (limit 12%)
+   region: 0 of 8278 row file cells outside the region
+   region: 625 cells of other units inside the region
+   region: nearest u_vfilter cell 0.00 um from the region (u_vfilter/rd_slot\[28\]$_DFF_P_), 80 within 2.0 um, 5 inside
+   region: centre of the u_vfilter cells outside (42.16, 122.53) um, 94.09 um from the region
    region: PASS
 
 A failed item prints a line with ``FAIL`` and its reason, and the last line is then
@@ -568,13 +563,15 @@ bad inputs that fail.
 Known limits
 ------------
 
-- The block is not signed off; release 1.0 was made with the sign-off command's
-  verdict as it stands. The fifth pass's database after its timing ECO passed
-  every check of the sign-off command but slew: setup at SS +5.6 ps, hold at FF
-  +1.6 ps, DRC, LVS and routing clean, and its ``bus_out`` ports met their budget (the
-  worst output setup slack at SS was +177 ps, at ``scan_out[2]``). 58 pins at SS, 46
-  at TT and 76 at FF are over the 320 ps slew limit, worst 352.6 ps, on 15 long nets
-  inside the block; none of the 97 pins that the flow lists over the limit is a port.
+- Release 1.1 is signed off with thin margins: setup at SS +15.0 ps and hold at FF
+  +4.6 ps, against the 4 to 6 ps by which hold inside a block can read worse in flat
+  timing at the top. The worst output setup slack at SS is +165.4 ps (``scan_out[0]``)
+  and no pin is over the 320 ps slew limit (worst 285.5 ps at SS).
+- Two clock gates that placement cloned in the command unit have names with slashes
+  that OpenROAD's SPEF writer does not escape, so the flow's own reading of the SPEF,
+  and with it the two Liberty models, lack the parasitics of their two output nets
+  (0.13 and 0.20 fF) and of some coupling to them (run record *Release 1.1*). The
+  sign-off command's own extraction has every net.
 - The banks have a typical-only Liberty. The constraints derate their cells by 10%,
   but both models take the typical bank timing, so every arc through a bank is an
   estimate.

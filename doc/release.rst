@@ -1,6 +1,33 @@
 Release
 =======
 
+Version 1.1
+-----------
+
+Release 1.1 is commit 05d2304, tagged ``v1.1``. Its database is the flow's default
+path, rebuilt from an empty build folder with the flow of *Closure for release 1.1*
+(``runs/closure_1_1.rst``): synthesis without constant cells, repair with a 20% slew
+and capacitance margin at placement and global route, and the routing layer shares
+and placement density that brought the detailed route under two hours. The RTL is
+frozen at 1f472f5, as in 1.0. The record of the runs is ``runs/release_1_1.rst``.
+
+- ``make signoff`` at commit 3674df9, from an empty build folder, alone on the
+  machine, in 14,407 s, which wrote ``runs/signoff.csv``:
+  ``SIGNOFF PASS rpr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``,
+  and the five own checks passed.
+- ``make release`` at commit 05d2304, over the same build folder, with the release
+  bars: ``SIGNOFF PASS rpr: 30 passed; not applicable: frozen, antenna, levels, faults``
+
+The block is **signed off**. Nothing is open and ``signoff/pending`` is empty. The
+worst margins are setup at SS +15.0 ps and hold at FF +4.6 ps. The lock check was not
+applicable in the record run, because that checkout had no locked copy of the
+specification's limits beside it; the release run compared them.
+
+The hand-off views are in ``build/flow/views/`` after ``make views``. The two Liberty
+files of the record run are committed in ``views/`` and named by ``[[rebuilt]]``
+entries in ``signoff/rpr.toml``; the release run's manifest is in
+``runs/release_1_1.rst``.
+
 Version 1.0
 -----------
 
@@ -49,7 +76,7 @@ How the release is made
    together (``SIGNOFF ERROR: CI and releases compare figures with the record; write
    it in a run of your own``), so the record is written by the ``make signoff`` of
    step 1, and the release run's record check compares its figures with it.
-5. This file then names version 1.0, the commit, the verdict line of that run and its
+5. This file then names the version, the commit, the verdict line of that run and its
    run record, and the README's table opens with the same commit.
 
 An item that is still open after three well-founded attempts, or that stands on a row
@@ -57,8 +84,8 @@ of ``signoff/pending`` whose reason starts with 'tool:', is listed here and in t
 README with its best figure and what limits it, and the verdict is given as the
 command printed it.
 
-Open items
-----------
+Open items of release 1.0
+-------------------------
 
 - Electrical (slew): 58 pins over the 320 ps limit at SS (worst 352.6 ps), 46 at TT
   and 76 at FF, on 15 long nets whose drivers are SL already, after the timing ECO

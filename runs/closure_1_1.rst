@@ -353,14 +353,13 @@ allowed a second route.
 C17: rebuild from an empty build folder
 ---------------------------------------
 
-Not run. The flow's changes were judged at placement and global route and run B
-was routed and finished over its own build folder, but ``make signoff`` has not yet
-run from an empty build folder, so there are no sign-off figures, views or release
-run for 1.1. From run B's stage times (placement 830 s, clock tree 463 s and global
-route 2,071 s at 5 threads; detailed route 5,974 s at 14; timing ECO 54 s of
-extraction and about 4 minutes; finishing 257 s) and those of 1.0 for synthesis,
-the views, the sign-off command (about 40 minutes) and the own checks (about 12
-minutes), such a run takes about four hours.
+When this record was written, ``make signoff`` had not yet run from an empty build
+folder. It was run afterwards at commit 3674df9, took 14,407 s and gave SIGNOFF PASS
+(*Release 1.1*). The earlier estimate of about four hours came from run B's stage times
+(placement 830 s, clock tree 463 s and global route 2,071 s at 5 threads; detailed
+route 5,974 s at 14; timing ECO 54 s of extraction and about 4 minutes; finishing
+257 s) and those of 1.0 for synthesis, the views, the sign-off command (about 40
+minutes) and the own checks (about 12 minutes).
 
 Release 1.0's committed Liberty views and their ``[[rebuilt]]`` entries describe its
 layout and would fail against any new one, so both are taken out in this record's

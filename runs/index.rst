@@ -405,3 +405,21 @@ A dash means that the stage did not measure the figure.
      - 0 (deck)
      - 13,582 cells and 5,617.9 banks (sign-off command)
      - ``closure_1_1.rst``
+   * - release 1.1, record run (``make signoff`` at 3674df9 from an empty build folder, 14,407 s)
+     - final (SIGNOFF PASS)
+     - 15.0
+     - 0
+     - 4.6
+     - 0
+     - 0 (deck); 28,038 router markers after the 0th iteration, 0 after the 6th
+     - 13,581.6 cells and 5,617.9 banks (sign-off command)
+     - ``release_1_1.rst``
+   * - release 1.1, release run (``make release`` at 05d2304), same database
+     - final (SIGNOFF PASS under the release bars)
+     - 15.0
+     - 0
+     - 4.6
+     -
+     - 0 (deck)
+     - same
+     - ``release_1_1.rst``

@@ -8,73 +8,52 @@ size from the current picture. It is one flat ASAP7 block at 1.0 GHz with eight
 256 x 64 SRAM banks, an APB4 register port on its own 200 MHz clock, and a 528-bit
 loop-filter bus of a neighbouring block that crosses it through two register stages.
 
-![Finished layout of the default flow (the fifth pass after its timing ECO, `make final-image`), cells coloured by unit without fill: the window manager (red) around and under the row of eight banks (dark grey, pairs abutting), the command unit (orange) in the south-west, the APB registers and configuration shadow (brown, yellow) in the south-east, the horizontal filter (green), the vertical filter (blue) in the north-west, the row file (purple) in its framed fence in the north-east, and the bus registers (cyan) in columns at the west and east edges](runs/final_layout.png)
+![Finished layout of release 1.1 (the record run of `make signoff` at commit 3674df9, drawn by `flow/layout_image.py` as `make final-image` does), cells coloured by unit without fill: the window manager (red) around and under the row of eight banks (dark grey, pairs abutting), the command unit (orange) in the south-west, the APB registers and configuration shadow (brown, yellow) in the south-east, the horizontal filter (green), the vertical filter (blue) in the north-west, the row file (purple) in its framed fence in the north-east, and the bus registers (cyan) in columns at the west and east edges](runs/final_layout.png)
 
-**Release 1.0** is commit 0514c47 (`doc/release.rst`, `runs/release_1_0.rst`). The
-block is **not signed off**: one check is open. `make signoff` at commit 1abbbe0 judged
-the flow's default path, the fifth pass's routed database after its timing ECO:
-`SIGNOFF OPEN rpr (not signed off): 28 passed; open: electrical`, with slack met in
-both modes at every corner (SS setup +5.6 ps, FF hold +1.6 ps), routing, DRC, LVS,
-clocks, IR drop, power and the rebuilt Liberty views passing, and all six of the
-project's own checks passing. The open item, then on `signoff/pending`, was slew: 58 pins
-over the 320 ps limit at SS (worst 352.6 ps), 46 at TT and 76 at FF, on long nets
-whose drivers are SL already. Four attempts are recorded; the last, a slew ECO with
-buffers that routes only the nets it changes (`runs/slew_eco.rst`), left 11 pins at
-SS but broke the corner-to-corner spacing between its new wires and the held ones, so
-it is outside the default path. `make release` at commit 0514c47 gave
-`SIGNOFF FAIL rpr (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults`. Both runs used a kept build folder whose stages were up to date
-by their content stamps; no run from an empty folder was made (about seven hours).
-RTL frozen at commit 1f472f5.
+**Release 1.1** is commit 05d2304, tagged `v1.1` (`doc/release.rst`,
+`runs/release_1_1.rst`). The block is **signed off**. `make signoff` at commit 3674df9,
+from an empty build folder and alone on the machine, rebuilt every stage in 14,407 s
+(4.0 hours, 1.99 of them in the detailed route, peak 35.9 GB) and gave
+`SIGNOFF PASS rpr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`,
+and all five of the project's own checks passed in the same run. `make release` at
+commit 05d2304, which adds that run's Liberty views and record, judged the same
+database under the release bars: `SIGNOFF PASS rpr: 30 passed; not applicable: frozen, antenna, levels, faults`. RTL frozen at commit 1f472f5.
 
-**Since release 1.0** the flow has been changed for closure (`runs/closure_1_1.rst`):
-synthesis without the constant cells, slew and capacitance repair with a 20% margin at
-placement and global route, more of M2 and M3 kept free for the detailed router, and a
-lower placement density. The table below is still release 1.0's, because no
-`make signoff` has yet run on the new flow. Its run at commit 16c7809
-reached global route with no overflow, no pin over 256 ps on the estimates, SS setup
-+18.6 ps and FF hold +14.8 ps (1.0: 124 pins over 320 ps before its repair).
-Its detailed route took 5,974 s at 14 threads (1.0: 15,486 s) and ended with 0
-markers, and on the extracted parasitics SS setup was +15.0 ps, FF hold +4.6 ps and
-no pin was over the slew limit at SS or FF, so the timing ECO changed nothing
-(`runs/closure_1_1_layout.png`). The sign-off command, run on that database over its
-kept build folder without `--record`, gave `SIGNOFF FAIL rpr (not signed off): 27
-passed; failed: electrical, record`: every slew, capacitance, slack, clock, routing,
-DRC, LVS, IR drop and power item passed (worst slew 285.5 ps at SS, 0 pins over at
-every corner), electrical failed only on its pending row, under which nothing failed
-any more, so the row was removed, and record failed on cell area and synthesized cell
-count against release 1.0's `runs/signoff.csv` (13,582 against 14,000 um2, 82,344
-against 84,097 cells, from the removal of the constant cells). `make signoff` from an
-empty build folder, which writes a new record, is the next run.
+Release 1.0 (commit 0514c47, `runs/release_1_0.rst`) was not signed off: 58 pins were
+over the slew limit at SS, and its runs reused a kept build folder. The flow was then
+changed for closure (`runs/closure_1_1.rst`): synthesis without the constant cells,
+slew and capacitance repair with a 20% margin at placement and global route, more of
+M2 and M3 kept free for the detailed router, and a lower placement density.
 
 ## Targets and measured results
 
-From the runs of release 1.0: `make signoff` at commit 1abbbe0 and `make release` at
-commit 0514c47 (`runs/release_1_0.rst`), where the table names no other run.
+From the runs of release 1.1: `make signoff` at commit 3674df9 and `make release` at
+commit 05d2304 (`runs/release_1_1.rst`), where the table names no other run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +5.6 ps (`u_window/u_banks/g_bank[7].addr[5]`), TNS 0, after the timing ECO (sign-off command, extracted; slack check PASS); TT +172.3 ps, FF +236.7 ps | `runs/release_1_0.rst` |
-| Hold at FF | >= 0 | +1.6 ps, same run; TT hold +5.4 ps, SS hold +8.8 ps | `runs/release_1_0.rst` |
-| Port register skew | within 50 ps of the mean | 35.6 ps worst on clk at SS, 0 of 1,546 port registers over; pclk 6.6 ps (same run; clocks check PASS) | `runs/release_1_0.rst` |
-| APB clock | 200 MHz | met in the same run | `runs/release_1_0.rst` |
-| Routing | no overflow, no violation | fifth pass: overflow 0 at global route, 0 violations after the 4th iteration of the detailed route (4.3 hours at 14 threads, 37.2 GB); the ECO keeps every wire; routing check PASS after the ECO | `runs/fifth_pass.rst`, `runs/release_1_0.rst` |
-| Slew | <= 320 ps | **open**: 58 pins over at SS (worst 352.6 ps), 46 at TT, 76 at FF after the ECO; 121, 62 and 78 before it (second pass: 1,244, worst 631 ps) | `runs/release_1_0.rst`, `runs/fifth_pass_eco.rst` |
-| 16 x 16 luma block, resident | <= 240 cycles | 213 cycles (`bench_block16_cycles`), also in the full sign-off run after the ECO | bench run `test=workload`, `runs/release_1_0.rst` |
+| Main clock at SS, 0.63 V, 100 C | 1.0 GHz, setup slack >= 0 | +15.0 ps (`u_window/u_banks/g_bank[1].addr[0]`), TNS 0 (sign-off command, extracted, 5% OCV); TT +182.7 ps, FF +237.6 ps; shift mode +413.5 ps at SS | `runs/release_1_1.rst` |
+| Hold at FF | >= 0 | +4.6 ps, TNS 0; TT +7.4 ps, SS +9.8 ps, the same in shift mode | `runs/release_1_1.rst` |
+| Port register skew | within 50 ps of the mean | 41.3 ps worst on clk at SS, 0 of 1,542 port registers over; pclk 9.5 ps, 0 of 85 | `runs/release_1_1.rst` |
+| APB clock | 200 MHz | met in the same run | `runs/release_1_1.rst` |
+| Slew, capacitance | <= 320 ps, Liberty limits | 0 pins over at SS, TT and FF; worst slew 285.5 ps at SS, worst load 12.2 fF of 23.04 | `runs/release_1_1.rst` |
+| Routing | no overflow, no violation | 0 overflow at global route; 0 router markers after the 6th detailed route iteration (28,038 after the 0th); routing check 0 violations, 0 of 93,095 nets open | `runs/release_1_1.rst` |
+| 16 x 16 luma block, resident | <= 240 cycles | 213 cycles (`bench_block16_cycles`), on the RTL and the final netlist | `runs/release_1_1.rst` |
 | Primed strip throughput | >= 2.0 samples per cycle | 2.000 (lowest of vertical ratios 1, 1/2, 1/8) | same |
-| Bench | every run passes | 16 of 16 items | `signoff --only lock,design,bench` |
-| Bench on netlists | every run passes | 24 of 24 on the synthesized and the final netlists | `runs/release_1_0.rst` |
-| Equivalence | proved | final netlist proved equal to the synthesized one, and matched to the RTL | `runs/release_1_0.rst` |
-| Crossings | every crossing listed | every crossing listed, on the final netlist | `runs/release_1_0.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| Coverage | 90% lines and branches | 99.72% lines, 99.57% branches | `signoff --only coverage` |
-| Cell count | about 50,000 placed | 84,097 synthesized; 95,374 in the final database after the ECO, plus taps and fill | `runs/release_1_0.rst` |
-| Outline | 3:2 from 52% starting utilization | die 224.37 x 149.58 um, core inset 1.08 um, 52.0% | floorplan stage |
-| Row file region | <= 12% of the core, next to the vertical filter | 11.50%, 0 of 8,207 row file cells outside, the nearest vertical filter cell 0.00 um from it, on the final database after the ECO | `runs/release_1_0.rst` (`make region`) |
-| SLVT share | <= 35% of cells | 20.66% of 95,374 cells on the final database after the ECO | `runs/release_1_0.rst` (`make vt`) |
-| Scan | 16 chains, 15 on clk and 1 on pclk | 15 x 950 and 649 flops, 14,899 in all, shifted through the final netlist after the ECO | `runs/release_1_0.rst` (scan-sim) |
-| Early sign-off | constraints and taps | SIGNOFF PARTIAL, 5 of 5 groups pass | `make early` on the third pass's placed database |
-| Static IR drop, power | <= 3% per rail | 1.96% (13.7 mV) on VSS, 0.63% (4.43 mV) on VDD, 65.6 mW on the bench workload (estimates, because the banks' power is only what their Liberty and the specification's figure per bank give) | `runs/release_1_0.rst` |
-| DRC, LVS, antennas | clean | DRC 0 violations on the 69 of the die's 345 windows that the deck ran on, LVS clean, antennas not applicable (the kit has no antenna rules), after the ECO | `runs/release_1_0.rst` |
+| Bench | every run passes | 16 of 16 items | same |
+| Bench on netlists | every run passes | 24 of 24 on the synthesized and the final netlists | same |
+| Equivalence | proved | final netlist proved equal to the synthesized one (693 outputs, 14,650 registers); against the RTL 14,926 of 14,954 register next states proved and 28 of 45,631 compare points covered only by 64 random runs of 20,000 cycles, with 0 differences (with `scan_en` at 0) | same |
+| Crossings | every crossing listed | 685 crossings, every one listed, on the final netlist | same |
+| Mutants | 85% of all, 70% in control | 30 of 30, 20 of 20 | same |
+| Coverage | 90% lines and branches | 99.72% lines, 99.57% branches | same |
+| Cell count | about 50,000 placed | 82,344 synthesized; 92,610 in the final database, plus 4,252 taps and fill | same |
+| Outline | 3:2 from 52% starting utilization | die 224.37 x 149.58 um, core inset 1.08 um, 52.0% | floorplan and scan check, same run |
+| Row file region | <= 12% of the core, next to the vertical filter | 11.49%, 0 of 8,278 row file cells outside, the nearest vertical filter cell 0.00 um from it, on the final database | `runs/release_1_1.rst` (`make region`) |
+| SLVT share | <= 35% of cells | 17.94% of 92,610 cells on the final database | `runs/release_1_1.rst` (`make vt`) |
+| Scan | 16 chains, 15 on clk and 1 on pclk | 15 chains of 933 or 934 flops and one of 649, 14,650 in all, shifted through the final netlist | `runs/release_1_1.rst` (scan-sim) |
+| Early sign-off | constraints and taps | SIGNOFF PARTIAL, 5 of 5 groups pass | `make early` in CI on the placed database |
+| Static IR drop, power | <= 3% per rail | 1.73% (12.1 mV) on VSS, 0.57% (3.96 mV) on VDD, 65.5 mW on the bench workload (estimates, because the banks' power is only what their Liberty and the specification's figure per bank give) | `runs/release_1_1.rst` |
+| DRC, LVS, antennas | clean | DRC 0 violations on the 69 of the die's 345 windows that the deck ran on, LVS clean, antennas not applicable (the kit has no antenna rules) | `runs/release_1_1.rst` |
 
 The cell count is above the plan's figure because the window's residency tags and
 request queue, the row file's eight 16:1 read ports and the filters' carry-save trees
@@ -83,23 +62,15 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 
 ## What is open
 
-- Slew in release 1.0: after its timing ECO, 58 pins are over the 320 ps limit at SS
-  (worst 352.6 ps), 46 at TT and 76 at FF, on 15 long nets. Four attempts after the
-  detailed route are recorded (`runs/fifth_pass_eco.rst`, `runs/slew_eco.rst`,
-  `runs/groute_slew_trial.rst`). The flow since then repairs with a 20% margin at
-  placement and global route, and its run B had no pin over the limit at any corner
-  in the sign-off command (`runs/closure_1_1.rst`), so `signoff/pending` is empty.
-- So there is no SIGNOFF PASS yet. Release 1.0 was made with the verdict as the
-  command gave it, because slew had had more than three attempts (`doc/release.rst`).
-- The hand-off views are built by `make views` (and again by `make release`) from the
-  default path's final database. Release 1.0's SS and FF Liberty files were committed
-  in `views/` at commit 0514c47, with `[[rebuilt]]` entries that compared each build
-  with them; both were taken out with the flow's changes, because they describe 1.0's
-  layout, and the next release commits its own. The manifest of the release run is in
-  `runs/release_1_0.rst`.
-- No run has started from an empty build folder: release 1.0's runs reused the stages
-  that were up to date by their content stamps, and run B was built stage by stage
-  over its own folder.
+- Nothing in the sign-off command is open, and `signoff/pending` is empty. The lock
+  check was not applicable in the record run, because that checkout had no locked copy
+  of the specification's limits beside it; the release run compared them.
+- The margins are thin: setup at SS +15.0 ps and hold at FF +4.6 ps.
+- The routed ECO with new cells, `make eco-route`, ECO-ROUTE-STATUS
+- Two clock gates that placement cloned have names that OpenROAD's SPEF writer does
+  not escape, so the flow's own timing after extraction and the two Liberty views lack
+  the parasitics of their output nets (0.13 and 0.20 fF). The sign-off command's own
+  extraction has them (`runs/release_1_1.rst`).
 - The two uncovered branches cannot be reached by a legal command at `LANES` = 2
   (`tb/README.rst`).
 - Timing, power and IR drop that involve the SRAM banks rest on a typical-only Liberty
@@ -132,15 +103,12 @@ SIGNOFF PASS counts as signed off. `build/` may be a link to a folder elsewhere.
 
 Every stage depends on a stamp of its scripts' content, so a new checkout over a kept
 build folder reruns only the stages whose inputs changed. From an empty folder,
-`make signoff` is expected to take about four hours on 15 cores with the present flow,
-from its stage times: the detailed route, which cannot be resumed once stopped
-(`runs/fourth_pass.rst`), took 1.66 hours at fourteen threads and peaked at 36.5 GB,
-and the global route 35 minutes (`runs/closure_1_1.rst`); release 1.0's detailed route
-took 4.3 hours (`runs/fifth_pass.rst`). The timing ECO then takes about 7 minutes, finishing 6 to 8
-minutes, the views 6 minutes, the sign-off command about 42 minutes and 12.5 GB, and
-the own checks about 10 minutes (`runs/fifth_pass_eco.rst`, `runs/slew_eco.rst`). The
-slew ECO, outside the default path, took 2.6 hours in three routing rounds at up to
-32.6 GB (`runs/slew_eco.rst`).
+`make signoff` took 14,407 s alone on 15 cores at the pinned thread counts
+(`runs/release_1_1.rst`): synthesis 277 s, placement 806 s, clock tree 455 s, global
+route 2,030 s, detailed route 7,150 s at fourteen threads with a peak of 35.9 GB, timing
+ECO 287 s, finishing 313 s, views 239 s, the sign-off command about 34 minutes, and the
+own checks 594 s. The detailed route cannot be resumed once stopped
+(`runs/fourth_pass.rst`).
 
 ## Documents
 
@@ -149,5 +117,5 @@ slew ECO, outside the default path, took 2.6 hours in three routing rounds at up
 - `doc/window.rst` and `doc/cdc.rst`: the window protocol and the clock-domain crossings.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `doc/integration.rst`: notes for chip integration.
-- `doc/release.rst`: the state of release 1.0 and how a release is made.
+- `doc/release.rst`: the releases and how a release is made.
 - `runs/`: records of the runs that decided something.
