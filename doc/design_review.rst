@@ -341,8 +341,11 @@ that the data showed and what was done. The run records hold the figures.
      - An ECO that adds cells needed a full second detailed route.
      - medium
      - ``make eco-route`` makes listed changes on the routed database with an
-       incremental route, outside the default path. Tested on the small example only.
-     - ``runs/closure_1_1.rst``
+       incremental route, outside the default path. Open: on release 1.1's database,
+       12 buffers took a 31-minute 0th iteration over the whole die with 2,856
+       markers, and the run was stopped in its 1st iteration, so the stage still
+       costs about a full route.
+     - ``runs/closure_1_1.rst``, ``runs/release_1_1.rst``
    * - C17
      - The release was never rebuilt from an empty build folder.
      - high

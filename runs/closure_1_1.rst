@@ -346,9 +346,10 @@ changed nets or antenna violations, and writes ``5_eco_route.odb``; the default 
 still finishes ``5_eco.odb``. The procedure was run on the flow's small ``gcd``
 example: four to six buffers routed clean in 32 to 43 s against 49 s for the whole
 route, and a change list that named a missing net failed as it should. The rerun
-after DRT-1231 has not been exercised, and the stage has not been measured on this
-block, because no routed database of the new flow existed when the session's time
-allowed a second route.
+after DRT-1231 has not been exercised. When this record was written, the stage had
+not been measured on this block, because no routed database of the new flow existed
+when the session's time allowed a second route. It was measured later on release
+1.1's database, and stopped during its 1st iteration (*Release 1.1*).
 
 C17: rebuild from an empty build folder
 ---------------------------------------

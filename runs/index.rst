@@ -423,3 +423,12 @@ A dash means that the stage did not measure the figure.
      - 0 (deck)
      - same
      - ``release_1_1.rst``
+   * - routed ECO, 12 buffers on release 1.1's database (``make eco-route ECO_DEMO_BUFFERS=12``), stopped
+     - detailed route, 1st iteration (stopped at 50%)
+     -
+     -
+     -
+     -
+     - 2,856 router markers after the 0th iteration
+     -
+     - ``release_1_1.rst``

@@ -384,6 +384,49 @@ two Liberty headers, so their manifest differs only in those two files' hashes.
      - 160,829,375
      - ``f835d80fa6793a55d8e7be19bc9633ddfacf45dd62e2d8dc173154d1665e010a``
 
+Routed ECO on the release database
+----------------------------------
+
+``make eco-route ECO_DEMO_BUFFERS=12`` (``flow/eco_route.tcl``, outside the default
+path) ran at commit 05d2304 over the same build folder, alone on the machine at 14
+threads, from 03:35:13 UTC, after the release run. It read ``5_eco.odb``, chose the 12
+nets with the worst slew at SS on the extracted parasitics of ``5_route.spef``, and
+put a ``BUFx4_ASAP7_75t_L`` on each (``build/flow/5_eco_route_changes.txt``; one net
+has 16 loads, the others one or two). It legalized the 12 new cells in 10.7 s with
+the 92,610 others held, unrouted 24 nets and routed them globally in 0.1 s. The
+detailed route then worked on the whole die, as release 1.0's ECO with buffers had:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minutes
+     - Markers after
+   * - reading, choice of nets, legalization, unrouting, global route
+     - about 3
+     -
+   * - pin access and set-up
+     - 2.7
+     -
+   * - 0th iteration
+     - 31.0
+     - 2,856
+   * - 1st iteration, stopped at 50% of the die
+     - about 18
+     - 2,750 so far
+
+The router peaked at 37.1 GB, and the machine's used memory at 38.1 GB. The run was
+stopped at 04:29:33 UTC, 54 minutes after it began, to leave the session's remaining
+time for this record, so it wrote no database, and no DRC ran on its result. The
+rerun after DRT-1231 was not reached.
+
+The measurement shows that this incremental route costs about as much per iteration
+as the full route (29.3 minutes for the full route's 0th iteration), because each
+iteration visits every window of the die. The 2,856 markers after the 0th iteration,
+against 0 before the ECO, suggest that the router rerouted many nets besides the 24
+changed ones; the log does not name them. The routed ECO therefore does not yet meet
+its aim of a change that costs much less than a full route.
+
 Known weaknesses
 ----------------
 
@@ -398,3 +441,5 @@ Known weaknesses
   parasitics on all 93,033 loaded nets. The flow does not rename the clones yet.
 - The detailed route ran 20% slower than in run B for the same work, and that was not
   explained, so the 4-hour run time has less margin than run B suggested.
+- The routed ECO stage costs about a full detailed route on this block (previous
+  section), and its result and the rerun after DRT-1231 are unmeasured.

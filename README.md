@@ -66,7 +66,11 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
   check was not applicable in the record run, because that checkout had no locked copy
   of the specification's limits beside it; the release run compared them.
 - The margins are thin: setup at SS +15.0 ps and hold at FF +4.6 ps.
-- The routed ECO with new cells, `make eco-route`, ECO-ROUTE-STATUS
+- The routed ECO with new cells, `make eco-route`, still costs about a full detailed
+  route: on the release database, 12 buffers took a 31-minute 0th iteration over the
+  whole die with 2,856 markers after it, and the run was stopped in its 1st iteration
+  (`runs/release_1_1.rst`). The default path's ECO swaps threshold voltages and keeps
+  every wire.
 - Two clock gates that placement cloned have names that OpenROAD's SPEF writer does
   not escape, so the flow's own timing after extraction and the two Liberty views lack
   the parasitics of their output nets (0.13 and 0.20 fF). The sign-off command's own
