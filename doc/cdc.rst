@@ -53,6 +53,13 @@ Crossing signals
      - held data, sampled by ``pclk`` only while it sees ``snap_ack`` high
      - loaded in the cycle in which ``snap_ack`` rises, unchanged until the next
        request
+   * - ``snap_write``, ``snap_index``
+     - pclk to clk
+     - 1, 2
+     - held data, used by ``clk`` only in the snapshot load that the synchronized
+       ``snap_req`` starts
+     - the access registers ``pwrite_q`` and ``paddr_q[3:2]``, loaded in the setup
+       phase and unchanged until ``pready``, which comes only after ``snap_ack``
    * - ``reset_flag`` of ``rpr_cfg_shadow``
      - clk to pclk
      - 1
@@ -83,10 +90,15 @@ The held-data paths need a bound in the constraints even though the clocks are
 asynchronous. ``clk`` loads ``cfg_data`` no earlier than the fourth ``clk`` edge after
 ``cfg_req`` rises, and the data changes at the earliest three ``clk`` cycles after the
 last possible load. ``pclk`` samples ``snap_data`` no earlier than two ``pclk`` cycles
-after it is loaded. Any data-path delay below 2 ns from the ``pclk`` registers to the
-shadow registers, and below 5 ns from ``snap_data`` to ``apb_prdata``, keeps both inside
-these windows. The functional constraints bound every path between the clocks more
-tightly, at 1000 ps with ``set_max_delay -ignore_clock_latency``.
+after it is loaded. ``snap_write`` and ``snap_index`` change one ``pclk`` cycle before
+``snap_req`` rises at the earliest, and are used in the snapshot load, at least two
+``clk`` edges after ``clk`` could first see the new request. Any data-path delay below
+2 ns from the ``pclk`` registers to the shadow registers and the counters, and below
+5 ns from ``snap_data`` to ``apb_prdata``, keeps all three inside these windows. The
+functional constraints bound every path between the clocks more tightly, at 1000 ps
+with ``set_max_delay -ignore_clock_latency``. They find the endpoints by query, so the
+counters and their clock-gate enables, which the counter clear of release 1.2 reaches
+from ``pclk``, are bounded with the rest.
 
 Configuration load
 ------------------
@@ -144,13 +156,16 @@ before the write completed.
 Counter snapshot
 ----------------
 
-A counter read raises ``snap_req``. ``clk`` copies all four counters into
+A counter read or write raises ``snap_req``. ``clk`` copies all four counters into
 ``snap_data`` in the cycle in which it raises ``snap_ack``, so the four values belong to
-one cycle. ``pclk`` returns the addressed word when it sees ``snap_ack``, drops
+one cycle. If the access is a write, which ``snap_write`` tells, the same load sets the
+counter that ``snap_index`` names to zero. The clear joins that counter's synchronous
+reset term and the enable of its clock gate, so the counter takes zero at the same edge
+as the snapshot, and the event of that cycle is lost. ``pclk`` returns the addressed word when it sees ``snap_ack``, drops
 ``snap_req`` and waits until it sees ``snap_ack`` low before the next snapshot. While
-``pclk`` sees the main reset flag, a counter read completes after one wait state with
-``apb_pslverr`` and data 0, and a snapshot that is waiting is abandoned the same
-way.
+``pclk`` sees the main reset flag, a counter read or write completes after one wait
+state with ``apb_pslverr`` (a read with data 0), and a snapshot that is waiting is
+abandoned the same way.
 
 Reset flags
 -----------
@@ -248,8 +263,11 @@ phase falls in the reset is answered after it.
    * - L2, L3, L4
      - ``clk`` drops ``cfg_ack`` when it sees the request low.
    * - S1 to S4
-     - The read is abandoned. ``clk`` may take one more snapshot on the withdrawn
-       request, and drops ``snap_ack`` within four cycles.
+     - The read or write is abandoned. ``clk`` may take one more snapshot on the
+       withdrawn request, and drops ``snap_ack`` within four cycles. If it does so for
+       a write, that write's counter is cleared, because ``snap_write`` and
+       ``snap_index`` are still held and the counters have no ``pclk`` reset. No
+       other counter changes.
 
 In every case ``pclk`` starts its next handshake only when it sees the acknowledge
 low. The acknowledge to a withdrawn request ends within about 5 ns, which is less

@@ -290,9 +290,12 @@ Configuration registers
 -----------------------
 
 The APB port is an APB4 completer with 32-bit registers at word addresses. ``pprot`` is
-ignored. ``pstrb`` selects the bytes that a write changes. An access to an address that
-the table does not list, or a write to a read-only register, completes with
-``pslverr`` high and changes nothing. Read data is zero where a field is not listed.
+ignored. ``pstrb`` selects the bytes that a write changes. A read of an address that the
+table does not list returns zero and completes without ``pslverr``, so that a debugger
+can dump the whole 4 KB window. This includes every address whose two low bits are not
+zero. A write to an address that the table does not list, or to ``STATUS``, completes
+with ``pslverr`` high and changes nothing. Read data is zero where a field is not
+listed.
 
 .. list-table::
    :header-rows: 1
@@ -329,22 +332,22 @@ the table does not list, or a write to a read-only register, completes with
        in chroma samples (``pps_scaling_win_left_offset``, ``pps_scaling_win_top_offset``)
    * - 0x010
      - ``CNT_CONFLICT``
-     - RO
+     - RW0
      - 0
      - filter reads replayed after a bank conflict with a fill
    * - 0x014
      - ``CNT_FILL_WAIT``
-     - RO
+     - RW0
      - 0
      - cycles in which a filter read waited for a fill
    * - 0x018
      - ``CNT_REQ_STALL``
-     - RO
+     - RW0
      - 0
      - cycles with ``req_valid`` high and ``req_ready`` low
    * - 0x01C
      - ``CNT_PRED_STALL``
-     - RO
+     - RW0
      - 0
      - cycles with ``pred_valid`` high and ``pred_ready`` low
    * - 0x040 + 4i
@@ -355,9 +358,24 @@ the table does not list, or a write to a read-only register, completes with
        signed, in chroma samples
 
 ``STATUS`` is sampled in ``pclk`` from the ``clk`` domain, so it is at most four ``pclk``
-and four ``clk`` cycles old. The counters count in ``clk``, wrap at 2^32 and clear on the main reset. A
-read of a counter takes a snapshot of all four in ``clk`` and returns the addressed one,
-so the access takes several ``pclk`` cycles.
+and four ``clk`` cycles old.
+
+The counters count in ``clk``, wrap at 2^32 and clear on the main reset. Access RW0
+means that a read returns the count and a write sets the counter to zero. A read of a
+counter takes a snapshot of all four in ``clk`` and returns the addressed one, so the
+access takes several ``pclk`` cycles. A write to a counter goes through the same
+handshake as a read and completes without ``pslverr``. The written data and ``pstrb``
+are ignored, and the other three counters are not changed. The snapshot of a read and
+the clear of a write each happen in exactly one ``clk`` cycle, which lies after the
+first rising edge of ``pclk`` in the access phase and before ``pready`` rises. A counter
+that is cleared in cycle *c* and read by a snapshot in cycle *s* returns the number of
+its events in cycles *c* + 1 to *s* - 1, because the event of the clear's own cycle is
+lost and the event of the snapshot's cycle is not yet counted. You can therefore clear
+a counter, run a workload and read the counter without a main reset.
+
+Release 1.1 answered a counter write and a read of an unlisted address with
+``pslverr``. Software written for it that relies on either error must be changed
+(*Release*, version 1.2).
 
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
@@ -394,8 +412,14 @@ Conflicts
        the younger.
    * - A counter read and the counting in ``clk``
      - The snapshot holds the four values of one ``clk`` cycle.
-   * - A write to a counter
-     - Completes with ``pslverr``; the counter is unchanged.
+   * - A counter write and an event of that counter in the ``clk`` cycle of the clear
+     - The counter is set to zero, and the event of that cycle is not counted.
+   * - A counter read or write while ``STATUS.MAIN_RESET`` is 1
+     - Completes at once with ``pslverr``. No counter changes.
+   * - A read of an address that the table does not list
+     - Returns zero and completes without ``pslverr``.
+   * - A write to an address that the table does not list, or to ``STATUS``
+     - Completes with ``pslverr``. Nothing changes.
    * - A command while ``ENABLE`` is 0, or in either reset, or while a configuration
        load is pending
      - ``cmd_ready`` stays low; the command waits at the port.
@@ -420,17 +444,22 @@ synchronously.
      - Discards every command, request, fill and partial block in the ``clk`` domain and
        clears the counters. ``req_valid`` and ``pred_valid`` fall within four cycles of
        the assertion, ``cmd_ready`` is low, and ``fill_valid`` is ignored. The APB
-       registers keep their values. Reads of counters complete at once with
-       ``pslverr`` while ``STATUS.MAIN_RESET`` is 1; other accesses proceed. A counter
-       read that overlaps the start or the end of the reset returns either ``pslverr``,
-       the value from before the reset, or 0. When the
+       registers keep their values. Reads and writes of counters complete at once
+       with ``pslverr`` while ``STATUS.MAIN_RESET`` is 1, and other accesses proceed. A
+       counter read that overlaps the start or the end of the reset returns either
+       ``pslverr``, the value from before the reset, or 0. A counter write that
+       overlaps the start or the end of the reset either completes with ``pslverr`` or
+       clears its counter, and it changes no other counter. When the
        reset ends, the configuration is loaded into ``clk`` again without any software
        action, and only then can ``cmd_ready`` rise.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - Returns the APB registers to their reset values. An access that ends within two
        ``pclk`` cycles of the assertion may still complete; after that ``pready`` stays
-       low until the reset has ended. Accepted commands finish with the configuration that they had.
+       low until the reset has ended. The counters are not reset, so a counter write
+       that the reset cuts short, after its request has reached ``clk``, may already
+       have cleared its counter, and it changes no other counter. Accepted commands
+       finish with the configuration that they had.
        ``cmd_ready`` falls within 3 ``pclk`` cycles and 4 ``clk`` cycles of the
        assertion. When
        the reset ends, the reset values are loaded into ``clk``, so ``ENABLE`` is 0 and
