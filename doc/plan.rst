@@ -802,7 +802,12 @@ The specification and a bit-exact Python model (``model/rpr_model.py``, ITU-T H.
 clause 8.5.6.3, 10-bit luma and chroma, every filter table, reference picture
 resampling positions) come first. The model writes the test cases in ``tests/cases``
 (``make cases``), and ``make model-test`` checks the model, the cases and ``rpr_coef``.
-The table gives what has been run and with what result.
+The flow's checks last ran in the two runs of release 1.1 over one build folder: the
+record run (``make signoff`` at commit 3674df9, from an empty build folder) and the
+release run (``make release`` at commit 05d2304). The table names the run behind each
+result. The model, Murphi and unit tests are not part of those runs and were not run
+again for this table, so their rows keep the results recorded when the plan was
+completed.
 
 .. list-table::
    :header-rows: 1
@@ -810,17 +815,19 @@ The table gives what has been run and with what result.
    * - Check
      - How to run
      - Last result
-   * - Top-level testbench, 11 runs (``tb/README.rst``)
+   * - Top-level testbench, 12 runs (*Top-level testbench*)
      - ``make bench``
-     - 10 of 11 runs pass. ``+test=config`` fails. ``block16_cycles`` 213 (at most
-       240), ``strip_samples_per_cycle`` 2.000 (at least 2.0)
-   * - Murphi models of the window protocol (``doc/window.rst``)
+     - record run: the sign-off command's bench passed 16 of 16 items on the RTL and its
+       netlist simulation 24 of 24 on the synthesized and final netlists.
+       ``block16_cycles`` 213 (at most 240), ``strip_samples_per_cycle`` 2.0 (at least
+       2.0)
+   * - Murphi models of the window protocol (*Window manager*)
      - ``make model``
      - both pass, 5.5 and 13.4 million states, about three minutes
    * - Command unit test, ``LANES`` 1, 2 and 4, with and without ready stalls
      - ``python3 tb/unit/cmd/check_cmd.py``
      - pass, 3,095 footprints and 32,596 strips compared at 2 lanes
-   * - Window unit test (``doc/window.rst``)
+   * - Window unit test (*Window manager*)
      - ``make -C tb/unit/window test``
      - seeds 1 to 12 pass
    * - Horizontal filter and ``rpr_mac8`` unit tests, ``LANES`` 1, 2 and 4
@@ -829,42 +836,50 @@ The table gives what has been run and with what result.
    * - Row file and vertical filter unit tests, ``LANES`` 1, 2 and 4
      - ``tb/unit/vfilter/run.sh``
      - pass
-   * - APB and shadow unit test at five ``pclk`` phases (``doc/cdc.rst``)
+   * - APB and shadow unit test at five ``pclk`` phases (*Clock-domain crossings*)
      - ``tb/unit/apb/run.sh``
      - pass at every phase
-   * - Scan shift simulation (``scripts/README.rst``)
+   * - Scan shift simulation (*Own checks*)
      - ``make scan-sim``
-     - pass on the first placement database, 16 chains, 14,899 flops
+     - record run, on the final netlist: pass, 16 chains, 14,650 flops, 1,198 ``clk``
+       and 2,396 ``pclk`` shift cycles
    * - Four-state reset simulation
      - ``make xsim``
-     - pass on the first synthesis netlist, 5 control outputs known
+     - record run, on the final netlist: pass
    * - Floorplan and scan check
      - ``make floorplan-check``
-     - pass on the first placement database, 24 items
+     - record run, on its placed database: pass, 25 items
    * - Row file region, SLVT share
      - ``make region``, ``make vt``
-     - not run yet. The first placement run counts 21.7% SLVT
+     - record run, on the final database: the region is 11.49% of the core (at most
+       12%) with 0 of 8,278 row file cells outside it, and SLVT cells are 17.94% of
+       92,610 (at most 35%)
+   * - Sign-off command
+     - ``make signoff``, ``make release``
+     - record run: SIGNOFF PASS, 27 checks passed. Release run: SIGNOFF PASS under the
+       release bars, 30 passed, with the lock and rebuilt checks 2 of 2 and the record
+       check 17 of 17. The own checks passed in both runs.
    * - Early sign-off
      - ``make early``
-     - on the first placement database, 5 groups pass (``SIGNOFF PARTIAL``)
+     - on the first placement database, 5 groups pass (``SIGNOFF PARTIAL``). CI runs it
+       on every landing, and the release runs do not.
 
-The failing bench run presents a command one ``pclk`` cycle into the access phase of a
-``REF_WIN`` write and expects the new configuration. The block accepted it 1.4 ns later
-with the old one, before ``cmd_ready`` fell. The interface specification allows that
-outcome (Configuration writes), so the run's expectation and the specification disagree,
-and one of them must change.
+The ``config`` run failed in the first pass, because it expected the new configuration
+for a command that the block had accepted during a ``REF_WIN`` write before
+``cmd_ready`` fell. The run now holds the block to the rule of the interface
+specification (Configuration writes): a command accepted before the fall takes the old
+configuration, a command accepted after ``cmd_ready`` rises again takes the new one,
+and both outcomes must occur in the run.
 
 Sign-off (``signoff run signoff/rpr.toml``) adds the bench on the netlists, coverage and
 mutants, equivalence, the clock-domain crossings, setup and hold in both modes at the
 slow and fast corners with extracted parasitics and 5% OCV, port budgets, slew,
 capacitance and fanout, routing, antennas, the power grid and static IR drop, DRC and
-LVS. The checks that read only a netlist have run with the global route database
-standing in for the final one: the bench passes on the synthesized and the global route
-netlists, the two netlists are proved equal, the crossings and the structure pass, and
-the size is within its bar. The layout and timing checks have not run, because detailed
-routing has not converged and the final database that ``signoff/rpr.toml`` names does
-not exist. ``signoff/pending`` lists each of them, and ``runs/first_pass.rst`` gives
-the figures of the first pass.
+LVS. In the record run of release 1.1 every one of these passed, except antennas, which
+do not apply because the kit has no antenna rules. The layout and timing checks read
+the final database. ``signoff/pending`` is empty. The worst margins are setup at SS (+15.0 ps) and hold at
+FF (+4.6 ps). The run record *Release 1.1* gives every figure of both runs, and
+*Release* describes how a release is made.
 
 RTL freeze
 ----------

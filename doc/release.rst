@@ -1,10 +1,13 @@
 Release
 =======
 
+Each release of the block is named by its commit, because a clone of the repository
+carries no tags.
+
 Version 1.1
 -----------
 
-Release 1.1 is commit 05d2304, tagged ``v1.1``. Its database is the flow's default
+Release 1.1 is commit 05d2304. Its database is the flow's default
 path, rebuilt from an empty build folder with the flow of *Closure for release 1.1*
 (``runs/closure_1_1.rst``): synthesis without constant cells, repair with a 20% slew
 and capacitance margin at placement and global route, and the routing layer shares
@@ -66,7 +69,13 @@ How the release is made
    physical-only cells, Liberty at SS and FF from a session of its own each, the SPEF
    of each corner, the SDC of each mode, the pin map and the manifest
    (``rpr_manifest.tsv``: file, size, SHA-256, commit and run), and checks them
-   (``flow/views_check.tcl``).
+   (``flow/views_check.tcl``). The check then reads each SPEF back on the database
+   (``flow/views_spef_check.tcl``). It fails unless each SPEF holds every routed
+   signal net, escapes the slashes of the flat clone names, and was read by its views
+   session without a name left unfound. For a database in another folder, you set
+   ``FLOW_OUT`` to that folder and ``VIEW_INPUT`` to the database's file name. The
+   views then go to ``views/`` in that folder (``VIEW_OUT``), and the GDS copied is the
+   one beside the database with the same stem (``VIEW_GDS``).
 3. The two Liberty files are copied to ``views/`` and committed, and a ``[[rebuilt]]``
    entry in ``signoff/rpr.toml`` names them (committed ``views/rpr_*.lib``, built
    ``build/flow/views/rpr_*.lib``), so that the sign-off command compares every later

@@ -46,16 +46,38 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # detailed routing gets placement estimates, for early views.
 set spef $view_out/rpr_$corner.spef
 set stage_spef [file rootname $database].spef
-if {![regexp {^(5_route|5_eco|5_slew|6_final)} $view_input]} {
-  estimate_parasitics -placement -spef_file $spef
+set written $view_out/work/rpr_$corner.spef
+set estimated [expr {![regexp {^(5_route|5_eco|5_slew|6_final|7_final)} $view_input]}]
+if {$estimated} {
+  estimate_parasitics -placement -spef_file $written
 } elseif {[file exists $stage_spef] && [file mtime $stage_spef] >= [file mtime $database]} {
-  file copy -force $stage_spef $spef
-  read_spef $spef
+  set written $stage_spef
 } else {
   define_process_corner -ext_model_index 0 rcx_patterns
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+  write_spef $written
+}
+
+# Escape the slashes of the clones' flat names in the SPEF, and give the
+# clones those names while it is read, because read_spef drops the nets of
+# a name whose slashes name no module instance. The names are restored
+# before anything else is written, so the netlists keep the database's.
+source flow/views_names.tcl
+set block [ord::get_db_block]
+set clone_names [escape_spef_names $written $spef $block]
+puts "views: escaped [llength [dict get $clone_names bare]] names of [file tail $written]"
+foreach kind {inst net} {
+  dict for {name escaped} [dict get $clone_names $kind] {
+    puts "views: $kind $name is $escaped in the SPEF"
+  }
+}
+if {$written ne $stage_spef} {
+  file delete $written
+}
+if {!$estimated} {
+  rename_objects $block $clone_names
   read_spef $spef
+  rename_objects $block $clone_names 1
 }
 lappend products $spef
 puts "views: parasitics in $spef"

@@ -10,10 +10,10 @@ loop-filter bus of a neighbouring block that crosses it through two register sta
 
 ![Finished layout of release 1.1 (the record run of `make signoff` at commit 3674df9, drawn by `flow/layout_image.py` as `make final-image` does), cells coloured by unit without fill: the window manager (red) around and under the row of eight banks (dark grey, pairs abutting), the command unit (orange) in the south-west, the APB registers and configuration shadow (brown, yellow) in the south-east, the horizontal filter (green), the vertical filter (blue) in the north-west, the row file (purple) in its framed fence in the north-east, and the bus registers (cyan) in columns at the west and east edges](runs/final_layout.png)
 
-**Release 1.1** is commit 05d2304, tagged `v1.1` (`doc/release.rst`,
-`runs/release_1_1.rst`). The block is **signed off**. `make signoff` at commit 3674df9,
-from an empty build folder and alone on the machine, rebuilt every stage in 14,407 s
-(4.0 hours, 1.99 of them in the detailed route, peak 35.9 GB) and gave
+**Release 1.1** is commit 05d2304 (`doc/release.rst`, `runs/release_1_1.rst`). The
+block is **signed off**. `make signoff` at commit 3674df9, from an empty build folder
+and alone on the machine, rebuilt every stage in 14,407 s (4.0 hours, 1.99 of them in
+the detailed route, peak 35.9 GB) and gave
 `SIGNOFF PASS rpr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`,
 and all five of the project's own checks passed in the same run. `make release` at
 commit 05d2304, which adds that run's Liberty views and record, judged the same
