@@ -10,7 +10,7 @@ KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 PLACED_DB ?= build/flow/3_place.odb
 
-.PHONY: all lint bench mutants coverage early region vt test ci signoff signoff-run release clean
+.PHONY: all lint bench mutants coverage early region vt test ci signoff signoff-run signoff-1.1 release clean
 
 all: lint bench
 
@@ -21,6 +21,7 @@ include flow/flow.mk
 -include flow/views.mk
 include scripts/checks.mk
 include formal/model.mk
+include eco/counter_clear/eco.mk
 
 # lint the RTL
 lint:
@@ -67,13 +68,16 @@ ci:
 
 test: ci
 
-# Rebuild every stage to the GDS and the hand-off views, then run the
-# sign-off command and the own checks on the final database: the region and SLVT checks read it in place
-# of the placed one. Every step runs even if an earlier one fails.
-FINAL_DB = build/flow/6_final.odb
+# Rebuild every stage of release 1.1 to its final database, apply the
+# engineering change on it, build the hand-off views of the ECO database,
+# then run the sign-off command on the ECO's configuration and the own checks
+# on the ECO database: the region and SLVT checks read it in place of the
+# placed one. Every step runs even if an earlier one fails.
+FINAL_DB = $(ECO_OUT)/6_final.odb
+SIGNOFF_CONFIG = $(ECO_CONFIG)
 SIGNOFF_STEPS := signoff-run scan-sim xsim region vt floorplan-check
 
-signoff: finish
+signoff: eco-finish
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: running $$step"; \
@@ -92,10 +96,10 @@ signoff: finish
 # SIGNOFF_JOBS pins the cores that it takes, so that runs repeat.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 14
-signoff-run: finish views
-	signoff run signoff/rpr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-run: eco-finish eco-views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# Release: the hand-off views from the final database, then every step of
+# Release: the hand-off views from the ECO database, then every step of
 # make signoff with the release bars in place of --record. The sign-off
 # command refuses to write the record in a release run, because its record
 # check compares the release's figures with runs/signoff.csv, which an
@@ -104,9 +108,14 @@ signoff-run: finish views
 # those first (doc/release.rst). The views are removed first, so that the
 # release always builds them again from the final database.
 release:
-	rm -rf $(VIEW_OUT)
-	$(MAKE) --no-print-directory views
+	rm -rf $(ECO_VIEW_OUT)
+	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# Release 1.1 alone: its sign-off on the flow's final database, with its
+# own views and configuration.
+signoff-1.1: finish views
+	signoff run signoff/rpr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rpr
 
 # final netlist for the four-state run
 build/checks/final/rpr_final.v: $(FINAL_DB) scripts/scan_sim/write_netlist.tcl

@@ -4,6 +4,38 @@ Release
 Each release of the block is named by its commit, because a clone of the repository
 carries no tags.
 
+Version 1.2
+-----------
+
+Release 1.2 is the engineering change ``counter_clear`` on the signed-off database of
+release 1.1. Its outline, pins, pin order, placement and clock tree are those of 1.1,
+so a floorplan and a timing model of the block made from 1.1 stay valid, apart from
+the timing figures that the hand-off Liberty views of 1.2 give.
+
+What changes for software written for release 1.1:
+
+- A write to ``CNT_CONFLICT``, ``CNT_FILL_WAIT``, ``CNT_REQ_STALL`` or
+  ``CNT_PRED_STALL`` now sets that counter to zero and completes without
+  ``pslverr``. In 1.1 it completed with ``pslverr`` and changed nothing. The written
+  data and ``pstrb`` are ignored, so any value clears the counter. A driver that wrote
+  a counter to test the error response, or that relied on such a write doing
+  nothing, must be changed.
+- A read of an address that the register table does not list now returns zero
+  without ``pslverr``. In 1.1 it completed with ``pslverr``. Code that probed for the
+  block or for a register by reading an unlisted address and checking the error must
+  be changed. Writes to unlisted addresses and to ``STATUS`` still complete with
+  ``pslverr``.
+- A counter write takes as long as a counter read, several ``pclk`` cycles, and
+  during the main reset it completes at once with ``pslverr``, as a read does.
+- The event counted in the ``clk`` cycle of a clear is lost. To measure a workload,
+  clear the counter, run the workload and read the counter. The interface
+  specification (Configuration registers) gives the exact window.
+- ``presetn`` does not reset the counters. A counter write that the APB reset cuts
+  short may already have cleared its counter (interface specification, Resets).
+
+Everything else, the command, fill, request and prediction ports, the loop-filter
+bus, the clocks, resets, modes and scan chains, is as in 1.1.
+
 Version 1.1
 -----------
 
