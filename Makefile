@@ -53,7 +53,7 @@ vt: $(PLACED_DB)
 	DB=$(PLACED_DB) $(OPENROAD) scripts/check_vt_share.tcl
 
 # continuous integration, each step reported and counted
-CI_STEPS := model-test lint bench mutants coverage place early floorplan-check region vt
+CI_STEPS := model-test lint bench mutants coverage eco-ci place early floorplan-check region vt
 
 ci:
 	@passed=0; failed=0; failures=""; \
