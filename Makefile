@@ -53,7 +53,7 @@ vt: $(PLACED_DB)
 	DB=$(PLACED_DB) $(OPENROAD) scripts/check_vt_share.tcl
 
 # continuous integration, each step reported and counted
-CI_STEPS := model-test lint bench mutants coverage eco-ci place early floorplan-check region vt
+CI_STEPS := model-test lint bench mutants coverage counter-clear-ci place early floorplan-check region vt
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -77,7 +77,7 @@ FINAL_DB = $(ECO_OUT)/6_final.odb
 SIGNOFF_CONFIG = $(ECO_CONFIG)
 SIGNOFF_STEPS := signoff-run scan-sim xsim region vt floorplan-check
 
-signoff: eco-finish
+signoff: counter-clear-finish
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: running $$step"; \
@@ -96,7 +96,7 @@ signoff: eco-finish
 # SIGNOFF_JOBS pins the cores that it takes, so that runs repeat.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 14
-signoff-run: eco-finish eco-views
+signoff-run: counter-clear-finish counter-clear-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release: the hand-off views from the ECO database, then every step of
@@ -109,7 +109,7 @@ signoff-run: eco-finish eco-views
 # release always builds them again from the final database.
 release:
 	rm -rf $(ECO_VIEW_OUT)
-	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory counter-clear-views
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # Release 1.1 alone: its sign-off on the flow's final database, with its

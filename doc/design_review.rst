@@ -362,3 +362,106 @@ that the data showed and what was done. The run records hold the figures.
        and the netlist bench pass. The floorplan check now holds the outline to the
        synthesis it was sized from.
      - ``runs/synth_constants.rst``, floorplan and scan check
+
+Engineering change 1 (release 1.2)
+----------------------------------
+
+The engineering change ``counter_clear`` makes a counter write clear the counter and an
+unlisted read return zero, as an ECO on the signed-off database of release 1.1. Its
+plan was read against the 1.1 RTL, constraints, flow scripts and run records, and five
+failure cases were shown (ER1 to ER5). E1 to E8 are the work items of the change. The
+record of the runs is ``runs/eco_counter_clear.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER1
+     - ``CNT_CONFLICT`` holds 7 and no conflict occurs. A counter write clears nothing
+       if only the cones of registers whose next state changed are copied, because the
+       counter's clock gate keeps its old enable and never pulses.
+     - high
+     - The cones of changed clock-gate enables are copied too, and the gate instances
+       stay. The ECO found 133 registers and 4 clock-gate enables changed.
+     - sign-off ``equiv`` and ``rtl``, bench run ``config``
+   * - ER2
+     - The new ``pclk`` logic of ``apb_pready``, ``pending``, ``snap_req`` and
+       ``apb_pslverr`` comes from synthesis without hold cells, against a 150 ps hold
+       uncertainty. Repair after fill and extraction finds no free sites.
+     - high
+     - Hold and slew are repaired on the placed ECO cells before routing, with the
+       release's margins (15 ps hold, 20% slew and load). After extraction only
+       threshold-voltage swaps are allowed.
+     - ``runs/eco_counter_clear.rst``, sign-off ``slack``
+   * - ER3
+     - A whole-die detailed route after the change, added to the 1.1 rebuild, takes
+       about 6.1 hours from an empty build folder, and reroutes every net.
+     - high
+     - Only the changed nets are routed, with every other wire held, in a copy of the
+       block cropped to the changed area. The corner-spacing fault of the earlier
+       held-wire route is found and fixed (``runs/held_route.rst``).
+     - ``runs/held_route.rst``, sign-off ``routing``, ``drc`` and ``frozen``
+   * - ER4
+     - ``presetn`` falls during a counter write after ``snap_req`` has risen. The
+       counter is cleared and ``pready`` never comes.
+     - medium
+     - The interface specification (Resets) and the clock-crossing document say so.
+     - bench run ``reset_apb``, APB unit bench sweep ``clear``
+   * - ER5
+     - A registered clear would add a flop and a clock gate to the clock tree.
+     - medium
+     - Not needed: the clear is combinational in ``clk`` and meets timing, so no
+       register, clock gate or clock-tree sink is added.
+     - sign-off ``frozen`` (clock tree kept)
+
+The work items of the change, with what each gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Id
+     - Item
+     - Outcome
+   * - E1
+     - Specification first
+     - The register table (counters RW0), the counter paragraph with the exact count
+       after a clear, four rows of the conflicts table and the reset rows are in the
+       interface specification. The clock-crossing document has the new held-data
+       crossing. The release notes say what software written for 1.1 must change.
+   * - E2
+     - RTL and test changes as patches, applied to a copy
+     - ``eco/counter_clear/rtl.patch`` and ``tests.patch``, applied by
+       ``scripts/eco_copy.py`` under ``build/``. On the patched copy the 12 bench runs
+       and the APB unit bench pass. On 1.1 with the tests, 4 runs fail. Coverage
+       99.72% of lines and 99.57% of branches; mutants 30 of 30 and 20 of 20.
+       ``make counter-clear-ci`` runs in CI.
+   * - E3
+     - The functional patch on the routed 1.1 database
+     - ``make counter-clear-place``: cones proved by z3, 566 logic cells added, 422 swept, hold
+       and slew repaired before routing (55 cells).
+   * - E4
+     - Route only what changed
+     - ``make counter-clear-route``: held-wire route in a cropped copy of the block, with the
+       held shapes' line ends fixed (``runs/held_route.rst``).
+   * - E5
+     - The ECO's sign-off configuration
+     - ``signoff/rpr_counter_clear.toml``, with its ``[frozen]`` table, the swept
+       cells listed by ``flow/eco_frozen_except.py``, goals on the cells and nets the
+       change needs and on every slack figure of 1.1, and the new crossing.
+   * - E6
+     - Hand-off views of 1.2 that carry every net
+     - The views flow escapes the clones' flat names in the SPEF and checks its net
+       count against the database's.
+   * - E7
+     - ``make signoff`` and release 1.2
+     - See ``runs/eco_counter_clear.rst``.
+   * - E8
+     - Documents that no longer matched the runs
+     - The plan's verification table gives the 1.1 runs, and releases are named by
+       commit.

@@ -318,6 +318,55 @@ edge, each at its pin's height. The external delay is 500 ps on both sides.
 The bus registers are on the ``clk`` scan chains, so ``bus_out`` carries scan data
 while ``scan_en`` is 1.
 
+Registers
+---------
+
+The APB window is 4 KB, of 32-bit registers at word addresses. The interface
+specification (Configuration registers) gives every field. Release 1.2 changes the
+counters and the unlisted addresses, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Release 1.1
+     - Release 1.2
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - same
+     - same
+   * - 0x004
+     - ``STATUS``
+     - RO, a write errors
+     - same
+     - same
+   * - 0x008, 0x00C
+     - ``CHROMA``, ``CUR_WIN``
+     - RW
+     - same
+     - same
+   * - 0x010 to 0x01C
+     - ``CNT_CONFLICT``, ``CNT_FILL_WAIT``, ``CNT_REQ_STALL``, ``CNT_PRED_STALL``
+     - RW0: a read returns the count, a write sets it to zero
+     - a write completes with ``pslverr`` and changes nothing
+     - a write clears the counter without ``pslverr``
+   * - 0x040 to 0x07C
+     - ``REF_WIN[0..15]``
+     - RW
+     - same
+     - same
+   * - any other address
+     - none
+     - a read returns zero, a write errors
+     - a read completes with ``pslverr``
+     - a read returns zero without ``pslverr``
+
+A debugger can therefore dump the whole window of each instance in 1.2 without an
+error. A counter write takes as long as a counter read, several ``pclk`` cycles.
+
 What the neighbours must do
 ---------------------------
 

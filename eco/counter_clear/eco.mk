@@ -10,7 +10,7 @@ ECO_PATCHES = $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/tests.patch)
 ECO_CONFIG = signoff/rpr_$(ECO_NAME).toml
 ECO_TB_FILES = $(shell find tb tests model -type f | sort)
 
-.PHONY: eco-copy eco-bench eco-mutants eco-coverage eco-synth eco-cones eco-place eco-route eco-vt eco-finish eco-views eco-frozen-except
+.PHONY: counter-clear-copy counter-clear-bench counter-clear-mutants counter-clear-coverage counter-clear-synth counter-clear-cones counter-clear-place counter-clear-route counter-clear-vt counter-clear-finish counter-clear-views counter-clear-frozen-except
 
 # patched copy of the sources
 $(ECO_STAMPS)/copy.sha: FORCE
@@ -19,16 +19,16 @@ $(ECO_STAMPS)/copy.sha: FORCE
 $(ECO_SRC)/design.json: $(ECO_STAMPS)/copy.sha
 	python3 scripts/eco_copy.py --out $(ECO_SRC) $(ECO_PATCHES)
 
-eco-copy: $(ECO_SRC)/design.json
+counter-clear-copy: $(ECO_SRC)/design.json
 
 # bench, mutants and coverage of the patched copy
-eco-bench: $(ECO_SRC)/design.json
+counter-clear-bench: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
 
-eco-mutants: $(ECO_SRC)/design.json
+counter-clear-mutants: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/eco_mutants
 
-eco-coverage: $(ECO_SRC)/design.json
+counter-clear-coverage: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only coverage --out build/signoff/eco_coverage
 
 # Synthesize the patched copy with the release's settings: the same
@@ -46,7 +46,7 @@ $(ECO_SYNTH)/1_2_yosys.v: $(ECO_STAMPS)/synth.sha
 	  REPORTS_DIR=$(ECO_SYNTH)/reports OBJECTS_DIR=$(ECO_SYNTH)/objects \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' VERILOG_FILES='$(ECO_RTL)' synth
 
-eco-synth: $(ECO_SYNTH)/1_2_yosys.v
+counter-clear-synth: $(ECO_SYNTH)/1_2_yosys.v
 
 # cones of the registers and clock gates whose function changed
 $(ECO_STAMPS)/cones.sha: FORCE
@@ -56,7 +56,7 @@ $(ECO_OUT)/edit.json: $(FLOW_OUT)/1_2_yosys.v $(ECO_SYNTH)/1_2_yosys.v $(ECO_STA
 	python3 flow/eco_cones.py --old $(FLOW_OUT)/1_2_yosys.v --new $(ECO_SYNTH)/1_2_yosys.v \
 	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $@
 
-eco-cones: $(ECO_OUT)/edit.json
+counter-clear-cones: $(ECO_OUT)/edit.json
 
 # The ECO stages run in the ECO's folder, which the stages' FLOW_OUT names,
 # and start from the release's final database in the flow's folder.
@@ -74,18 +74,55 @@ $(ECO_OUT)/5_eco_placed.odb: $(FLOW_OUT)/6_final.gds $(ECO_OUT)/edit.json $(ECO_
 	ECO_START=../../flow/6_final.odb ECO_START_SPEF=$(FLOW_OUT)/6_final.spef ECO_EDIT=$(ECO_OUT)/edit.json \
 	  ECO_NAME=$(ECO_NAME) ECO_OUT=$(ECO_OUT) $(ECO_RUN) -log $(ECO_OUT)/logs/5_eco_placed.log flow/eco_functional.tcl
 
-eco-place: $(ECO_OUT)/5_eco_placed.odb
+counter-clear-place: $(ECO_OUT)/5_eco_placed.odb
 
-# route the changed nets alone, every other wire held
+# Route the changed nets alone, every other wire held, in a copy of the
+# block cropped to the changed area (flow/eco_held_route.py).
+ECO_ROUTE_SCRIPTS = flow/eco_held_route.py flow/eco_held_round.tcl flow/eco_held_splice.py flow/eco_held_check.tcl
+
+# A round stops after 16 iterations. In the first run of this ECO the
+# markers fell to 4 by the 6th iteration and stayed there to the 18th, all
+# between one held net and a new one, which only a next round with that net
+# freed can clear.
+ECO_ROUTE_ITER ?= 16
+
 $(ECO_STAMPS)/route.sha: FORCE
 	@scripts/stamp.sh $@ $(ECO_ROUTE_SCRIPTS) flow/routing_layers.tcl
 
-$(ECO_OUT)/5_route.odb: $(ECO_OUT)/5_eco_placed.odb $(ECO_STAMPS)/route.sha
-	ECO_ROUTE_IN=$(ECO_OUT)/5_eco_placed.odb ECO_ROUTE_NETS=$(ECO_OUT)/eco_route_nets.txt \
-	  ECO_ROUTE_CELLS=$(ECO_OUT)/eco_new_cells.txt ECO_ROUTE_WORK=$(ECO_OUT)/route \
-	  ECO_ROUTE_OUT=$@ $(ECO_RUN) -log $(ECO_OUT)/logs/5_route.log flow/eco_held_route.tcl
+$(ECO_STAMPS)/route_repair.sha: FORCE
+	@scripts/stamp.sh $@ flow/eco_held_repair.tcl $(ECO_ROUTE_SCRIPTS)
 
-eco-route: $(ECO_OUT)/5_route.odb
+ECO_ROUTE_ENV = ECO_ROUTE_ITER=$(ECO_ROUTE_ITER) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(ECO_THREADS)
+
+# The route's splice and rule check leave route/spliced.odb and
+# route/check_drc.rpt, also when the check fails; the stage writes
+# 5_route_held.odb only when it passes.
+$(ECO_OUT)/route/spliced.odb: $(ECO_OUT)/5_eco_placed.odb $(ECO_STAMPS)/route.sha
+	mkdir -p $(ECO_OUT)/logs
+	rm -f $(ECO_OUT)/5_route_held.odb
+	set -o pipefail; ECO_ROUTE_IN=$(ECO_OUT)/5_eco_placed.odb ECO_ROUTE_NETS=$(ECO_OUT)/eco_route_nets.txt \
+	  ECO_ROUTE_CELLS=$(ECO_OUT)/eco_new_cells.txt ECO_ROUTE_WORK=$(ECO_OUT)/route \
+	  ECO_ROUTE_OUT=$(ECO_OUT)/5_route_held.odb $(ECO_ROUTE_ENV) \
+	  /usr/bin/time -f '%C: %e s elapsed, %M kB peak' python3 flow/eco_held_route.py 2>&1 | tee $(ECO_OUT)/logs/5_route.log \
+	  || test -f $(ECO_OUT)/route/check_drc.rpt
+	test -f $@
+
+# Take the held route's result, or, where its rule check failed, route the
+# rerouted nets that the markers name once more, alone.
+$(ECO_OUT)/5_route.odb: $(ECO_OUT)/route/spliced.odb $(ECO_STAMPS)/route_repair.sha
+	rm -rf $(ECO_OUT)/route_repair
+	if [ -f $(ECO_OUT)/5_route_held.odb ]; then \
+	  cp $(ECO_OUT)/5_route_held.odb $@; \
+	else \
+	  ECO_ROUTE_WORK=$(ECO_OUT)/route ECO_REPAIR_WORK=$(ECO_OUT)/route_repair \
+	    openroad -exit -no_init -no_splash -threads 1 -log $(ECO_OUT)/logs/5_route_repair_input.log flow/eco_held_repair.tcl && \
+	  set -o pipefail && ECO_ROUTE_IN=$(ECO_OUT)/route_repair/in.odb ECO_ROUTE_NETS=$(ECO_OUT)/route_repair/nets.txt \
+	    ECO_ROUTE_CELLS=$(ECO_OUT)/route_repair/cells.txt ECO_ROUTE_WORK=$(ECO_OUT)/route_repair/work \
+	    ECO_ROUTE_OUT=$@ $(ECO_ROUTE_ENV) \
+	    /usr/bin/time -f '%C: %e s elapsed, %M kB peak' python3 flow/eco_held_route.py 2>&1 | tee $(ECO_OUT)/logs/5_route_repair.log; \
+	fi
+
+counter-clear-route: $(ECO_OUT)/5_route.odb
 
 # Threshold-voltage swaps only, judged on every path: the release's timing
 # ECO, run on the ECO's routed database.
@@ -93,7 +130,7 @@ $(ECO_OUT)/5_eco.odb: $(ECO_OUT)/5_route.odb $(STAMPS)/eco.sha
 	ECO_STEP=extract $(ECO_RUN) -log $(ECO_OUT)/logs/5_eco_extract.log flow/eco.tcl
 	$(ECO_RUN) -log $(ECO_OUT)/logs/5_eco.log flow/eco.tcl
 
-eco-vt: $(ECO_OUT)/5_eco.odb
+counter-clear-vt: $(ECO_OUT)/5_eco.odb
 
 # fill, GDS and extraction, as the release's finishing stage
 $(ECO_OUT)/6_final.gds: $(ECO_OUT)/5_eco.odb $(STAMPS)/finish.sha
@@ -101,30 +138,30 @@ $(ECO_OUT)/6_final.gds: $(ECO_OUT)/5_eco.odb $(STAMPS)/finish.sha
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -f '%C: %e s elapsed, %M kB peak' \
 	  openroad -exit -no_init -no_splash -threads $(BACK_THREADS) -log $(ECO_OUT)/logs/6_finish.log flow/finish.tcl
 
-eco-finish: $(ECO_OUT)/6_final.gds
+counter-clear-finish: $(ECO_OUT)/6_final.gds
 
 # Hand-off views of the ECO database, by the views rules with the ECO's
 # folder. The -o options keep that make from rebuilding the ECO database by
 # the release flow's rules.
 ECO_VIEW_OUT = $(ECO_OUT)/views
 
-eco-views: $(ECO_OUT)/6_final.gds
+counter-clear-views: $(ECO_OUT)/6_final.gds
 	$(MAKE) --no-print-directory -o $(ECO_OUT)/6_final.odb -o $(ECO_OUT)/6_final.def -o $(ECO_OUT)/6_final.gds \
 	  views FLOW_OUT=$(ECO_OUT) VIEW_OUT=$(ECO_VIEW_OUT)
 
-.PHONY: eco-apb eco-ci
+.PHONY: counter-clear-apb counter-clear-ci
 
 # APB register unit testbench on the patched copy
-eco-apb: $(ECO_SRC)/design.json
+counter-clear-apb: $(ECO_SRC)/design.json
 	OUT_DIR=$(CURDIR)/$(ECO_OUT)/apb sh $(ECO_SRC)/tb/unit/apb/run.sh
 
 # bench and mutants of the patched copy, each on at most four cores
-eco-ci: $(ECO_SRC)/design.json
+counter-clear-ci: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_bench
 	signoff run $(ECO_CONFIG) --only mutants -j 4 --out build/signoff/eco_mutants
 
 # Write the frozen check's list of swept cells from the ECO stage's list,
 # for signoff/rpr_counter_clear.swept.toml.
-eco-frozen-except: $(ECO_OUT)/5_eco_placed.odb
+counter-clear-frozen-except: $(ECO_OUT)/5_eco_placed.odb
 	python3 flow/eco_frozen_except.py --swept $(ECO_OUT)/eco_swept_cells.txt \
 	  --out signoff/rpr_$(ECO_NAME).swept.toml --name $(ECO_NAME)

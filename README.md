@@ -97,7 +97,10 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 | `make views` | hand-off views: LEF, Liberty at SS and FF, netlists, SPEF, SDC, GDS, pin map and manifest |
 | `make model` | the Murphi models of the window protocol (needs the `rumur` package) |
 | `make cases` | regenerate the test cases from the reference model |
-| `make signoff` | every stage to the GDS and the hand-off views, then `signoff run signoff/rpr.toml --record` and the own checks (scan shift, four-state run, region and SLVT share on the final database, floorplan and scan) |
+| `make signoff` | every stage of release 1.1 to its final database, the engineering change `counter_clear` on it and the hand-off views of the ECO database, then `signoff run signoff/rpr_counter_clear.toml --record` and the own checks on the ECO database (scan shift, four-state run, region and SLVT share, floorplan and scan) |
+| `make signoff-1.1` | the sign-off command on release 1.1's own database and views (`signoff/rpr.toml`) |
+| `make counter-clear-finish` | the ECO stages alone: patched copy, resynthesis, changed cones, placement and repair, held-wire route, threshold-voltage ECO, finishing, into `build/eco/counter_clear/` (`eco/counter_clear/eco.mk`) |
+| `make counter-clear-ci` | bench and mutants of the patched copy (CI runs it) |
 | `make release` | the hand-off views built again from the final database, then every step of `make signoff` with `--release` in place of `--record` (the sign-off command refuses both together), so that its record check compares the figures with `runs/signoff.csv` (`doc/release.rst`) |
 
 The tools needed are OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys
