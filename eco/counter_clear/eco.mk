@@ -132,9 +132,22 @@ $(ECO_OUT)/5_eco.odb: $(ECO_OUT)/5_route.odb $(STAMPS)/eco.sha
 
 counter-clear-vt: $(ECO_OUT)/5_eco.odb
 
+# Hold back to release 1.1's figure by threshold-voltage swaps: 4.6 ps at FF
+# in its sign-off run, with the floor a little above it, and setup at SS kept
+# above its 15.0 ps.
+ECO_HOLD_FLOOR_PS ?= 5.0
+ECO_SETUP_FLOOR_PS ?= 15.1
+
+$(ECO_STAMPS)/hold_floor.sha: FORCE
+	@scripts/stamp.sh $@ flow/eco_hold_floor.tcl flow/eco_common.tcl $(BACK_COMMON)
+
+$(ECO_OUT)/5_eco_hold.odb: $(ECO_OUT)/5_eco.odb $(ECO_STAMPS)/hold_floor.sha
+	ECO_HOLD_FLOOR_PS=$(ECO_HOLD_FLOOR_PS) ECO_SETUP_FLOOR_PS=$(ECO_SETUP_FLOOR_PS) \
+	  $(ECO_RUN) -log $(ECO_OUT)/logs/5_eco_hold.log flow/eco_hold_floor.tcl
+
 # fill, GDS and extraction, as the release's finishing stage
-$(ECO_OUT)/6_final.gds: $(ECO_OUT)/5_eco.odb $(STAMPS)/finish.sha
-	FINISH_INPUT=5_eco.odb FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(ECO_OUT) NUM_CORES=$(BACK_THREADS) \
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/5_eco_hold.odb $(STAMPS)/finish.sha
+	FINISH_INPUT=5_eco_hold.odb FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(ECO_OUT) NUM_CORES=$(BACK_THREADS) \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -f '%C: %e s elapsed, %M kB peak' \
 	  openroad -exit -no_init -no_splash -threads $(BACK_THREADS) -log $(ECO_OUT)/logs/6_finish.log flow/finish.tcl
 
