@@ -341,10 +341,11 @@ that the data showed and what was done. The run records hold the figures.
      - An ECO that adds cells needed a full second detailed route.
      - medium
      - ``make eco-route`` makes listed changes on the routed database with an
-       incremental route, outside the default path. Open: on release 1.1's database,
+       incremental route, outside the default path. On release 1.1's database,
        12 buffers took a 31-minute 0th iteration over the whole die with 2,856
-       markers, and the run was stopped in its 1st iteration, so the stage still
-       costs about a full route.
+       markers, and the run was stopped in its 1st iteration. Closed for release 1.2 by
+       the held-wire route in a cropped copy of the block (E4 below): the same 12
+       buffers took 549 s, and the ECO's 860 nets 37.7 minutes.
      - ``runs/closure_1_1.rst``, ``runs/release_1_1.rst``
    * - C17
      - The release was never rebuilt from an empty build folder.
@@ -448,7 +449,10 @@ The work items of the change, with what each gave:
    * - E4
      - Route only what changed
      - ``make counter-clear-route``: held-wire route in a cropped copy of the block, with the
-       held shapes' line ends fixed (``runs/held_route.rst``).
+       held shapes' line ends fixed (``runs/held_route.rst``). On the ECO: 860 nets, two
+       rounds and a repair pass of three nets, 37.7 minutes at 8 threads, peak 7.9 GB,
+       0 markers on rerouted nets, and the sign-off routing and DRC checks pass. C16 of
+       the closure table is closed by it; the fallback of ER3 was not needed.
    * - E5
      - The ECO's sign-off configuration
      - ``signoff/rpr_counter_clear.toml``, with its ``[frozen]`` table, the swept
@@ -460,7 +464,9 @@ The work items of the change, with what each gave:
        count against the database's.
    * - E7
      - ``make signoff`` and release 1.2
-     - See ``runs/eco_counter_clear.rst``.
+     - ``make signoff`` at 0812373 over 1.1's kept build folder: SIGNOFF PASS
+       (29 passed, ``frozen`` and ``goals`` among them) and the own checks. Open: the
+       run from an empty build folder and ``make release`` (``runs/eco_counter_clear.rst``).
    * - E8
      - Documents that no longer matched the runs
      - The plan's verification table gives the 1.1 runs, and releases are named by

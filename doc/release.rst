@@ -36,6 +36,28 @@ What changes for software written for release 1.1:
 Everything else, the command, fill, request and prediction ports, the loop-filter
 bus, the clocks, resets, modes and scan chains, is as in 1.1.
 
+How 1.2 is built and where it stands (record: ``runs/eco_counter_clear.rst``):
+
+- The frozen design is 1.1. Its RTL, ``design.json``, constraints, testbench and
+  default-path flow scripts are as at commit 05d2304, so ``make`` rebuilds the 1.1
+  database unchanged. The RTL and test changes are the patches in
+  ``eco/counter_clear/``, which ``make`` applies to a copy under
+  ``build/eco/counter_clear/src``.
+- ``make signoff`` runs the 1.1 stages, then the ECO stages of
+  ``eco/counter_clear/eco.mk``, the views of the ECO database, the sign-off command on
+  ``signoff/rpr_counter_clear.toml`` and the own checks.
+- ``make signoff`` at commit 0812373, over the build folder of 1.1's record run, gave
+  ``SIGNOFF PASS rpr_counter_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``
+  and wrote the ``rpr_counter_clear`` rows of ``runs/signoff.csv``. It had
+  uncommitted changes to two goals, committed with the views.
+- Its Liberty views are committed in ``views/counter_clear/`` and named by the
+  ``[[rebuilt]]`` entries of ``signoff/rpr_counter_clear.toml``. The views of 1.1 stay
+  in ``views/`` for ``signoff/rpr.toml``, so each configuration compares the views of
+  its own database.
+- Not done yet: ``make signoff`` from an empty build folder, and ``make release`` on the
+  ECO database at the commit that adds the views. Until both have passed, release 1.2
+  is not signed off.
+
 Version 1.1
 -----------
 

@@ -432,3 +432,30 @@ A dash means that the stage did not measure the figure.
      - 2,856 router markers after the 0th iteration
      -
      - ``release_1_1.rst``
+   * - held-wire route, 12 buffers on release 1.1's ``5_eco.odb``, held shapes as ``NONE`` and as ``COREWIRE`` boxes
+     - detailed route of the changed nets, finished
+     -
+     -
+     -
+     -
+     - 6 corner-spacing markers with ``NONE``, 0 with ``COREWIRE`` (routing and DRC checks)
+     -
+     - ``held_route.rst``
+   * - ECO ``counter_clear`` on release 1.1's final database, placed and repaired (``make counter-clear-place``)
+     - ECO placement and hold repair
+     - +15.0 (estimates on the new nets)
+     - 0
+     - +4.6 (a fresh session; the repair's own session showed -8.1)
+     -
+     -
+     -
+     - ``eco_counter_clear.rst``
+   * - ECO ``counter_clear``, ``make signoff`` at 0812373 over 1.1's build folder
+     - sign-off, SIGNOFF PASS
+     - +15.3
+     - 0
+     - +5.1
+     - 0
+     - 0 (deck)
+     - 13,597 (92,809 cells)
+     - ``eco_counter_clear.rst``

@@ -14,3 +14,18 @@ rpr,setup_slack_ns,0.015035
 rpr,synth_cells,82344
 rpr,timed_endpoints,61834
 rpr,wire_length_um,775908
+rpr_counter_clear,bench_block16_cycles,213
+rpr_counter_clear,bench_strip_samples_per_cycle,2
+rpr_counter_clear,cell_area_um2,13597.2
+rpr_counter_clear,core_area_um2,32758.2
+rpr_counter_clear,die_area_um2,33561.3
+rpr_counter_clear,excepted_endpoints,2884
+rpr_counter_clear,exceptions,18
+rpr_counter_clear,hold_slack_ns,0.005095
+rpr_counter_clear,max_delays_ns,1
+rpr_counter_clear,period_ns,1
+rpr_counter_clear,power_mw,65.5397
+rpr_counter_clear,setup_slack_ns,0.015342
+rpr_counter_clear,synth_cells,82227
+rpr_counter_clear,timed_endpoints,61834
+rpr_counter_clear,wire_length_um,777796

@@ -8,7 +8,19 @@ size from the current picture. It is one flat ASAP7 block at 1.0 GHz with eight
 256 x 64 SRAM banks, an APB4 register port on its own 200 MHz clock, and a 528-bit
 loop-filter bus of a neighbouring block that crosses it through two register stages.
 
-![Finished layout of release 1.1 (the record run of `make signoff` at commit 3674df9, drawn by `flow/layout_image.py` as `make final-image` does), cells coloured by unit without fill: the window manager (red) around and under the row of eight banks (dark grey, pairs abutting), the command unit (orange) in the south-west, the APB registers and configuration shadow (brown, yellow) in the south-east, the horizontal filter (green), the vertical filter (blue) in the north-west, the row file (purple) in its framed fence in the north-east, and the bus registers (cyan) in columns at the west and east edges](runs/final_layout.png)
+![Finished layout of release 1.2 (the ECO database of `make signoff` at commit 0812373, drawn by `flow/layout_image.py`), cells coloured by unit without fill: the window manager (red) around and under the row of eight banks (dark grey, pairs abutting), the command unit (orange) in the south-west, the APB registers and configuration shadow (brown, yellow) in the south-east, the horizontal filter (green), the vertical filter (blue) in the north-west, the row file (purple) in its framed fence in the north-east, and the bus registers (cyan) in columns at the west and east edges](runs/final_layout_1_2.png)
+
+**Release 1.2** is the engineering change `counter_clear` on release 1.1's database: a
+write to a stall counter clears it, and a read of an unlisted address returns zero
+(`doc/release.rst`, `runs/eco_counter_clear.rst`). The outline, pins, placement and
+clock tree are those of 1.1. `make signoff` at commit 0812373, over the build folder of
+release 1.1's record run (the 1.1 stages were up to date and not run again), applied the
+ECO and gave `SIGNOFF PASS rpr_counter_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`,
+with the `[frozen]` and goal checks passing, and the own checks passed on the ECO
+database. That run had uncommitted changes to two goals of the ECO's configuration,
+which the next commit holds. A run of `make signoff` from an empty build folder, and
+`make release` on the ECO database, have not been made yet, so release 1.2 is not yet
+complete.
 
 **Release 1.1** is commit 05d2304 (`doc/release.rst`, `runs/release_1_1.rst`). The
 block is **signed off**. `make signoff` at commit 3674df9, from an empty build folder
