@@ -465,8 +465,9 @@ The work items of the change, with what each gave:
    * - E7
      - ``make signoff`` and release 1.2
      - ``make signoff`` at 0812373 over 1.1's kept build folder: SIGNOFF PASS
-       (29 passed, ``frozen`` and ``goals`` among them) and the own checks. Open: the
-       run from an empty build folder and ``make release`` (``runs/eco_counter_clear.rst``).
+       (29 passed, ``frozen`` and ``goals`` among them) and the own checks; ``make
+       release`` at 4dd10b9: SIGNOFF PASS (31 passed). Open: the run from an empty
+       build folder (``runs/eco_counter_clear.rst``).
    * - E8
      - Documents that no longer matched the runs
      - The plan's verification table gives the 1.1 runs, and releases are named by

@@ -54,9 +54,11 @@ How 1.2 is built and where it stands (record: ``runs/eco_counter_clear.rst``):
   ``[[rebuilt]]`` entries of ``signoff/rpr_counter_clear.toml``. The views of 1.1 stay
   in ``views/`` for ``signoff/rpr.toml``, so each configuration compares the views of
   its own database.
-- Not done yet: ``make signoff`` from an empty build folder, and ``make release`` on the
-  ECO database at the commit that adds the views. Until both have passed, release 1.2
-  is not signed off.
+- ``make release`` at commit 4dd10b9, which adds the views and the record, over the same
+  build folder: ``SIGNOFF PASS rpr_counter_clear: 31 passed; not applicable: antenna, levels, faults``,
+  with rebuilt 2 of 2 and record 17 of 17, and the own checks passed.
+- Not done yet: ``make signoff`` from an empty build folder. Until it has passed,
+  release 1.2 is not signed off.
 
 Version 1.1
 -----------

@@ -312,3 +312,26 @@ Known weaknesses
   which the sign-off command does not run (``tb/README.rst``).
 - CI takes longer than its 20-minute aim: about 33 minutes before this change, and
   ``make counter-clear-ci`` adds about 8.
+
+Release run
+-----------
+
+``make release`` at commit 4dd10b9, which adds the views, their ``[[rebuilt]]``
+entries, the record rows and the two goals, ran over the same build folder. It removed
+the views and built them again from the ECO database, then ran the sign-off command with
+``--release`` and the own checks (``runs/eco_counter_clear_release.txt``):
+
+``SIGNOFF PASS rpr_counter_clear: 31 passed; not applicable: antenna, levels, faults``
+
+The rebuilt check passed 2 of 2, so the Liberty views built in this run equal the
+committed ones, and the record check passed 17 of 17 against the ``rpr_counter_clear``
+rows of ``runs/signoff.csv``. ``frozen`` passed 7 of 7 and ``goals`` 25 of 25 again.
+The worst slew in functional mode was 286.4 ps at SS and 265.8 ps at TT, both on the SE
+pin of a cloned clock gate in ``u_cmd`` as in 1.1, and 261.5 ps at FF on
+``u_rowfile/_15483_/B``, against the 320 ps limit.
+The own checks passed again (``signoff: failed steps: none``, ``6 passed, 0 failed``):
+scan shift, four-state run, region, SLVT share and the floorplan and scan check. The
+whole ``make release`` took 3063 s.
+
+What is still open for release 1.2 is ``make signoff`` from an empty build folder,
+which runs the 1.1 stages (about four hours in 1.1's record run) before the ECO stages.

@@ -459,3 +459,12 @@ A dash means that the stage did not measure the figure.
      - 0 (deck)
      - 13,597 (92,809 cells)
      - ``eco_counter_clear.rst``
+   * - ECO ``counter_clear``, ``make release`` at 4dd10b9 over the same build folder
+     - sign-off with the release bars, SIGNOFF PASS
+     - +15.3
+     - 0
+     - +5.1
+     - 0
+     - 0 (deck)
+     - 13,597 (92,809 cells)
+     - ``eco_counter_clear.rst``

@@ -18,9 +18,12 @@ release 1.1's record run (the 1.1 stages were up to date and not run again), app
 ECO and gave `SIGNOFF PASS rpr_counter_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`,
 with the `[frozen]` and goal checks passing, and the own checks passed on the ECO
 database. That run had uncommitted changes to two goals of the ECO's configuration,
-which the next commit holds. A run of `make signoff` from an empty build folder, and
-`make release` on the ECO database, have not been made yet, so release 1.2 is not yet
-complete.
+which commit 4dd10b9 holds with the views and the record. `make release` at commit
+4dd10b9, over the same build folder, gave
+`SIGNOFF PASS rpr_counter_clear: 31 passed; not applicable: antenna, levels, faults`
+(rebuilt 2 of 2, record 17 of 17) and the own checks passed. A run of `make signoff`
+from an empty build folder has not been made yet, so release 1.2 is not yet signed off
+by the project's own rule.
 
 **Release 1.1** is commit 05d2304 (`doc/release.rst`, `runs/release_1_1.rst`). The
 block is **signed off**. `make signoff` at commit 3674df9, from an empty build folder
@@ -38,6 +41,20 @@ slew and capacitance repair with a 20% margin at placement and global route, mor
 M2 and M3 kept free for the detailed router, and a lower placement density.
 
 ## Targets and measured results
+
+Release 1.2 against 1.1, from the sign-off command in `make signoff` at commit 0812373
+and `make release` at commit 4dd10b9 (`runs/eco_counter_clear.rst`); every other target
+of the table below measured the same or within the record check's 2% in those runs.
+
+| Figure | Release 1.1 | Release 1.2 |
+| --- | --- | --- |
+| Setup, functional, SS / TT / FF | +15.0 / +182.7 / +237.6 ps | +15.3 / +183.0 / +238.2 ps |
+| Setup, shift, SS / TT / FF | +413.5 / +621.1 / +732.2 ps | +168.4 / +448.4 / +595.0 ps (the clear's crossing paths) |
+| Hold, SS / TT / FF | +9.8 / +7.4 / +4.6 ps | +10.0 / +7.7 / +5.1 ps |
+| Worst slew, SS / TT / FF | 285.5 / 265.0 / 261.5 ps | 286.4 / 265.8 / 261.5 ps |
+| Cells in the final database | 92,610 | 92,809 (621 added, 422 removed, 0 moved) |
+| Routing, DRC, LVS | clean | clean, 1,282 nets rerouted |
+| IR drop, power | 1.73% (VSS), 65.54 mW | 1.73% (VSS), 65.54 mW (estimates) |
 
 From the runs of release 1.1: `make signoff` at commit 3674df9 and `make release` at
 commit 05d2304 (`runs/release_1_1.rst`), where the table names no other run.
