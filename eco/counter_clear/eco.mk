@@ -59,11 +59,14 @@ $(ECO_OUT)/edit.json: $(FLOW_OUT)/1_2_yosys.v $(ECO_SYNTH)/1_2_yosys.v $(ECO_STA
 counter-clear-cones: $(ECO_OUT)/edit.json
 
 # The ECO stages run in the ECO's folder, which the stages' FLOW_OUT names,
-# and start from the release's final database in the flow's folder.
-ECO_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(ECO_OUT) NUM_CORES=$(ECO_THREADS) \
+# and start from the release's final database in the flow's folder. They
+# take eight threads, the count of the record run in runs/signoff.csv; the
+# release's own ECO stages keep ECO_THREADS.
+COUNTER_CLEAR_THREADS ?= 8
+ECO_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(ECO_OUT) NUM_CORES=$(COUNTER_CLEAR_THREADS) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   /usr/bin/time -f '%C: %e s elapsed, %M kB peak' \
-  openroad -exit -no_init -no_splash -threads $(ECO_THREADS)
+  openroad -exit -no_init -no_splash -threads $(COUNTER_CLEAR_THREADS)
 
 # new cones placed, repaired for hold and slew, their nets unrouted
 $(ECO_STAMPS)/place.sha: FORCE
@@ -92,7 +95,7 @@ $(ECO_STAMPS)/route.sha: FORCE
 $(ECO_STAMPS)/route_repair.sha: FORCE
 	@scripts/stamp.sh $@ flow/eco_held_repair.tcl $(ECO_ROUTE_SCRIPTS)
 
-ECO_ROUTE_ENV = ECO_ROUTE_ITER=$(ECO_ROUTE_ITER) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(ECO_THREADS)
+ECO_ROUTE_ENV = ECO_ROUTE_ITER=$(ECO_ROUTE_ITER) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(COUNTER_CLEAR_THREADS)
 
 # The route's splice and rule check leave route/spliced.odb and
 # route/check_drc.rpt, also when the check fails; the stage writes
