@@ -10,7 +10,7 @@ KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 PLACED_DB ?= build/flow/3_place.odb
 
-.PHONY: all lint bench mutants coverage early region vt test ci signoff signoff-run signoff-1.1 release clean
+.PHONY: all lint bench mutants coverage early region vt test ci signoff signoff-run signoff-1.1 signoff-1.2 release clean
 
 all: lint bench
 
@@ -22,6 +22,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include formal/model.mk
 include eco/counter_clear/eco.mk
+include eco/strip_fill_wait/eco.mk
 
 # lint the RTL
 lint:
@@ -53,7 +54,7 @@ vt: $(PLACED_DB)
 	DB=$(PLACED_DB) $(OPENROAD) scripts/check_vt_share.tcl
 
 # continuous integration, each step reported and counted
-CI_STEPS := model-test lint bench mutants coverage counter-clear-ci place early floorplan-check region vt
+CI_STEPS := model-test lint bench mutants coverage strip-fill-wait-ci place early floorplan-check region vt
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -68,16 +69,17 @@ ci:
 
 test: ci
 
-# Rebuild every stage of release 1.1 to its final database, apply the
-# engineering change on it, build the hand-off views of the ECO database,
-# then run the sign-off command on the ECO's configuration and the own checks
-# on the ECO database: the region and SLVT checks read it in place of the
-# placed one. Every step runs even if an earlier one fails.
-FINAL_DB = $(ECO_OUT)/6_final.odb
-SIGNOFF_CONFIG = $(ECO_CONFIG)
+# Rebuild every stage of release 1.1 to its final database, apply the two
+# engineering changes on it in turn (counter_clear for release 1.2, then
+# strip_fill_wait for 1.3), build the hand-off views of the last database,
+# then run the sign-off command on its configuration and the own checks on
+# it: the region and SLVT checks read it in place of the placed one. Every
+# step runs even if an earlier one fails.
+FINAL_DB = $(SFW_OUT)/6_final.odb
+SIGNOFF_CONFIG = $(SFW_CONFIG)
 SIGNOFF_STEPS := signoff-run scan-sim xsim region vt floorplan-check
 
-signoff: counter-clear-finish
+signoff: strip-fill-wait-finish
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: running $$step"; \
@@ -96,7 +98,7 @@ signoff: counter-clear-finish
 # SIGNOFF_JOBS pins the cores that it takes, so that runs repeat.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 14
-signoff-run: counter-clear-finish counter-clear-views
+signoff-run: strip-fill-wait-finish strip-fill-wait-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release: the hand-off views from the ECO database, then every step of
@@ -108,14 +110,18 @@ signoff-run: counter-clear-finish counter-clear-views
 # those first (doc/release.rst). The views are removed first, so that the
 # release always builds them again from the final database.
 release:
-	rm -rf $(ECO_VIEW_OUT)
-	$(MAKE) --no-print-directory counter-clear-views
+	rm -rf $(SFW_VIEW_OUT)
+	$(MAKE) --no-print-directory strip-fill-wait-views
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # Release 1.1 alone: its sign-off on the flow's final database, with its
 # own views and configuration.
 signoff-1.1: finish views
 	signoff run signoff/rpr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rpr
+
+# Release 1.2 alone: its sign-off on the counter_clear ECO's database.
+signoff-1.2: counter-clear-finish counter-clear-views
+	signoff run $(CC_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rpr_counter_clear
 
 # final netlist for the four-state run
 build/checks/final/rpr_final.v: $(FINAL_DB) scripts/scan_sim/write_netlist.tcl
