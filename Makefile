@@ -10,7 +10,7 @@ KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 PLACED_DB ?= build/flow/3_place.odb
 
-.PHONY: all lint bench mutants coverage early region vt test ci signoff signoff-run signoff-1.1 signoff-1.2 release clean
+.PHONY: all lint bench mutants coverage early region vt test ci signoff signoff-run signoff-1.1 signoff-1.2 release throughput clean
 
 all: lint bench
 
@@ -122,6 +122,10 @@ signoff-1.1: finish views
 # Release 1.2 alone: its sign-off on the counter_clear ECO's database.
 signoff-1.2: counter-clear-finish counter-clear-views
 	signoff run $(CC_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rpr_counter_clear
+
+# throughput figures of the interface specification, on the patched copy
+throughput: $(SFW_SRC)/design.json
+	python3 scripts/throughput/throughput.py --copy $(SFW_SRC) --out build/throughput
 
 # final netlist for the four-state run
 build/checks/final/rpr_final.v: $(FINAL_DB) scripts/scan_sim/write_netlist.tcl
