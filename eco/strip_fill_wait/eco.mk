@@ -11,7 +11,7 @@ SFW_STAMPS = $(SFW_OUT)/stamps
 SFW_PATCHES = $(CC_PATCHES) $(SFW_DIR)/rtl.patch $(SFW_DIR)/tests.patch
 SFW_CONFIG = signoff/rpr_$(SFW_NAME).toml
 
-.PHONY: strip-fill-wait-copy strip-fill-wait-bench strip-fill-wait-mutants strip-fill-wait-coverage strip-fill-wait-lanes strip-fill-wait-synth strip-fill-wait-cones strip-fill-wait-place strip-fill-wait-route strip-fill-wait-vt strip-fill-wait-finish strip-fill-wait-views strip-fill-wait-ci strip-fill-wait-frozen-except
+.PHONY: strip-fill-wait-copy strip-fill-wait-bench strip-fill-wait-mutants strip-fill-wait-coverage strip-fill-wait-lanes strip-fill-wait-units strip-fill-wait-synth strip-fill-wait-cones strip-fill-wait-place strip-fill-wait-route strip-fill-wait-vt strip-fill-wait-finish strip-fill-wait-views strip-fill-wait-ci strip-fill-wait-frozen-except
 
 # patched copy of the sources
 $(SFW_STAMPS)/copy.sha: FORCE
@@ -36,6 +36,13 @@ strip-fill-wait-coverage: $(SFW_SRC)/design.json
 # cannot build, because it does not override the block's parameters.
 strip-fill-wait-lanes: $(SFW_SRC)/design.json
 	FLOW_HOME=$(FLOW_HOME) OUT_DIR=$(CURDIR)/$(SFW_OUT)/lanes sh $(SFW_SRC)/tb/run_lanes.sh
+
+# command, horizontal filter and vertical filter unit testbenches on the
+# patched copy, at 1, 2 and 4 lanes, writing under the copy's build folder
+strip-fill-wait-units: $(SFW_SRC)/design.json
+	cd $(SFW_SRC) && FLOW_HOME=$(FLOW_HOME) python3 tb/unit/cmd/check_cmd.py
+	cd $(SFW_SRC) && FLOW_HOME=$(FLOW_HOME) sh tb/unit/hfilter/run.sh
+	cd $(SFW_SRC) && FLOW_HOME=$(FLOW_HOME) sh tb/unit/vfilter/run.sh
 
 # Synthesize the patched copy with the release's settings.
 SFW_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SFW_SRC)/design.json 2>/dev/null)
