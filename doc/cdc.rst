@@ -150,7 +150,8 @@ Every access has at least one wait state, because the APB inputs are registered 
 the port. A configuration write with no command in flight completes with four wait
 states, and ``cmd_busy`` adds to that. Note that ``cmd_ready`` falls only when ``clk``
 sees the request, about one ``pclk`` and four ``clk`` cycles after the access phase
-begins. A command accepted in that window uses the old configuration and was accepted
+begins, or, when a load is already in progress (such as the reload that follows either
+reset), once that load has closed. A command accepted in that window uses the old configuration and was accepted
 before the write completed.
 
 Counter snapshot

@@ -376,7 +376,8 @@ gives these duties in full. They lie outside the block, so the chip must provide
 - The reference cache replicates the nearest picture sample for every row and sample
   outside the reference picture, because the block never clamps. It answers every
   request with exactly ``count + 1`` beats, in request order, and sends no beat that
-  was not requested.
+  was not requested. The block keeps at most 32 requests outstanding, from their
+  transfer until their last fill beat.
 - The decoder sets the ``flush`` bit on the first command of each picture that it sends
   to each instance. Each of the six instances must see its own first command of a
   picture with the bit set.

@@ -142,6 +142,10 @@ reference picture. Fields that the table does not list are reserved and must be 
      - ``hpel_if``
      - the alternative half-sample luma filter is selected (``hpelIfIdx`` of H.266)
 
+The command and the scaling window offsets must keep every reference row that the
+block reads within -32768 to 32767 and every reference sample within -49152 to 49151.
+Other commands are illegal.
+
 The decoder sets ``flush`` on the first command of each picture that it sends to this
 instance, because an identifier can name a new picture in a reused buffer. The decoder
 has six instances, so every instance sees its own first command of a picture with the
@@ -232,8 +236,10 @@ Order of the prediction samples
 -------------------------------
 
 The block is cut into sub-blocks of at most 32 x 32 samples, taken in raster order
-(left to right, then top to bottom). A sub-block is produced in vertical strips two
-columns wide, from left to right. A strip is produced from its top row to its bottom
+(left to right, then top to bottom). A sub-block is produced in vertical strips
+``LANES`` columns wide (``LANES`` is the top-level parameter, 1, 2 or 4, default 2),
+from left to right, and a sub-block narrower than ``LANES`` is one strip of its own
+width. A strip is produced from its top row to its bottom
 row, and within a row from left to right. Four consecutive samples in this order form
 one beat: sample ``k`` of a beat is ``pred_data[16k+15:16k]``. A sub-block always holds
 a whole number of beats. Blocks are answered in command order, with no gap or marker
@@ -283,8 +289,9 @@ that the block did not request.
 The block requests only beats that it will read. A beat that is already in its window
 or already requested is not requested again, except when it lies between two missing
 beats of the same row, because a request is one run of beats. The cache then sends that
-beat again, with the same samples. Several requests may be
-outstanding. The request rate is limited by ``req_ready`` alone.
+beat again, with the same samples. At most 32 requests are outstanding, from their
+transfer until their last fill beat. The request rate is limited by ``req_ready`` and by
+that number.
 
 Configuration registers
 -----------------------
@@ -314,7 +321,8 @@ listed.
      - ``STATUS``
      - RO
      - 
-     - [0] ``IDLE``: no accepted command is unfinished; [1] ``MAIN_RESET``: the main
+     - [0] ``IDLE``: no accepted command is unfinished, and 1 while the main reset is
+       in force; [1] ``MAIN_RESET``: the main
        reset is asserted or has not yet ended; [2] ``LOADING``: a configuration load to
        ``clk`` is in progress
    * - 0x008
@@ -370,7 +378,9 @@ the clear of a write each happen in exactly one ``clk`` cycle, which lies after 
 first rising edge of ``pclk`` in the access phase and before ``pready`` rises. A counter
 that is cleared in cycle *c* and read by a snapshot in cycle *s* returns the number of
 its events in cycles *c* + 1 to *s* - 1, because the event of the clear's own cycle is
-lost and the event of the snapshot's cycle is not yet counted. You can therefore clear
+lost and the event of the snapshot's cycle is not yet counted. Here *c* and *s* are
+cycles at the counter, and each event reaches its counter one cycle after it happens
+(for the stall counters, one cycle after the port cycle). You can therefore clear
 a counter, run a workload and read the counter without a main reset.
 
 Release 1.1 answered a counter write and a read of an unlisted address with
@@ -384,7 +394,8 @@ The configuration (``CTRL``, ``CHROMA``, ``CUR_WIN`` and ``REF_WIN``) is copied 
 ``clk`` as a whole by a four-phase handshake. A write completes (``pready`` high) only
 after ``clk`` has loaded the new configuration. Once the write's request has passed the
 synchronizers into ``clk`` (at most one ``pclk`` and five ``clk`` cycles after the access
-phase begins), ``cmd_ready`` is low until the load. A command accepted during the write
+phase begins, or after a load already in progress, such as the reload that follows
+either reset, has closed), ``cmd_ready`` is low until the load. A command accepted during the write
 before ``cmd_ready`` has fallen uses the old configuration, and a command accepted after
 ``cmd_ready`` has risen again uses the new one. ``clk`` loads the configuration only
 once every accepted command has derived all of its sample positions, so each command
@@ -442,8 +453,9 @@ synchronously.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - Discards every command, request, fill and partial block in the ``clk`` domain and
-       clears the counters. ``req_valid`` and ``pred_valid`` fall within four cycles of
-       the assertion, ``cmd_ready`` is low, and ``fill_valid`` is ignored. The APB
+       clears the counters. ``req_valid``, ``pred_valid`` and ``cmd_ready`` fall within
+       four cycles of the assertion, a command accepted before ``cmd_ready`` falls is
+       discarded, and ``fill_valid`` is ignored. The APB
        registers keep their values. Reads and writes of counters complete at once
        with ``pslverr`` while ``STATUS.MAIN_RESET`` is 1, and other accesses proceed. A
        counter read that overlaps the start or the end of the reset returns either
@@ -460,10 +472,13 @@ synchronously.
        that the reset cuts short, after its request has reached ``clk``, may already
        have cleared its counter, and it changes no other counter. Accepted commands
        finish with the configuration that they had.
-       ``cmd_ready`` falls within 3 ``pclk`` cycles and 4 ``clk`` cycles of the
+       ``cmd_ready`` falls within 3 ``pclk`` cycles plus 4 ``clk`` cycles of the
        assertion. When
        the reset ends, the reset values are loaded into ``clk``, so ``ENABLE`` is 0 and
        ``cmd_ready`` stays low until software writes ``CTRL``.
+
+You can stop ``pclk`` while no APB access is in progress. After a main reset,
+``cmd_ready`` rises only once ``pclk`` runs, because the reload passes through it.
 
 With both asserted together, the block behaves as after power-up: once both have ended
 and the configuration is loaded, software must write the configuration and set
@@ -488,8 +503,17 @@ exist yet and ``scan_out`` is 0. ``scan_en`` must be 0 in functional mode.
 Throughput
 ----------
 
-With 2 lanes, a strip whose rows are in the row register file yields two samples per
-cycle at a vertical scaling ratio up to 1. A 16 x 16 luma block at ratio 1, with every
-reference row already in the window and ``pred_ready`` held high, takes at most 240
-cycles from the acceptance of its command to the acceptance of its last prediction
-beat.
+A strip whose rows are in the row register file yields one of its rows per cycle at a
+vertical scaling ratio up to 1, which is ``LANES`` samples per cycle for a strip
+``LANES`` columns wide. A 16 x 16 luma block at ratio 1, alone in the block,
+with every reference row already in the window and ``pred_ready`` held high, takes at
+most 240 cycles from the acceptance of its command to the acceptance of its last
+prediction beat, at 2 and at 4 lanes.
+
+These two figures are the only ones promised. Small and vertically downscaled blocks
+give fewer samples per cycle. Back to back at 2 lanes, with every row in the window and
+both ready signals high, 4 x 4 luma blocks yield 0.73 samples per cycle and 16 x 16 luma
+blocks at a vertical ratio of 2 (``ratio_x`` 16384) yield 0.84, counted from the first
+beat to the last. 8 x 8 luma blocks yield 1.07 and 32 x 32 luma blocks 1.64. The run
+record *Throughput* gives these figures at 4 lanes too, with the script that measures
+them.

@@ -832,10 +832,15 @@ completed.
      - seeds 1 to 12 pass
    * - Horizontal filter and ``rpr_mac8`` unit tests, ``LANES`` 1, 2 and 4
      - ``tb/unit/hfilter/run.sh``
-     - pass
+     - fail at every lane count on release 1.2, whose filters and unit testbenches are
+       those of 1.1 (16,784 errors at 2 lanes), because the testbench casts table
+       selects 4 to 7 to 12 to 15. The tests of
+       release 1.3 (``make strip-fill-wait-units``) pass on its RTL
    * - Row file and vertical filter unit tests, ``LANES`` 1, 2 and 4
      - ``tb/unit/vfilter/run.sh``
-     - pass
+     - fail at every lane count on release 1.2, as above (4,144 errors at 2 lanes,
+       seed 1), for the same cast. The tests of release 1.3, which add two-column
+       strips at 4 lanes, pass on its RTL
    * - APB and shadow unit test at five ``pclk`` phases (*Clock-domain crossings*)
      - ``tb/unit/apb/run.sh``
      - pass at every phase

@@ -170,7 +170,10 @@ A fill beat writes banks 0 to 3 or 4 to 7. A segment from word column ``wcol`` u
 halves unless ``wcol mod 4`` is 0, so a read conflicts when that is so or when
 ``wcol[2]`` selects the half that the fill writes. The read is then held, replayed in the
 next cycle, and ``ev_conflict`` pulses. ``ev_fill_wait`` pulses in each cycle in which a
-strip is queued behind a started footprint and the fill rule does not hold. Both events
+strip is queued behind a started footprint, the fill rule does not hold and a requested
+beat is still unwritten (the requested and written counts differ). A read that waits
+only for the lookup to reach its row, with every requested beat written, is not
+counted. Both events
 and ``ev_req_stall`` are registered, so the counters see them one cycle late.
 
 A footprint finishes at the issue of the last read of its last strip.
