@@ -520,7 +520,10 @@ written to ``build/flow/views/`` (``VIEW_OUT``).
    * - ``rpr_ss.spef``, ``rpr_ff.spef``
      - extracted parasitics for each corner
    * - ``rpr_func.sdc``, ``rpr_shift.sdc``
-     - the constraints of both modes
+     - the constraints of each mode as plain SDC, written by ``write_sdc`` from the
+       constraints as read on the final database at SS: port delays are numbers with a
+       ``-reference_pin`` at a register clock pin, and every exception names its
+       endpoints
    * - ``rpr_pins.csv``, ``rpr_pins.rst``
      - pin map
    * - ``rpr_manifest.tsv``
@@ -530,7 +533,14 @@ written to ``build/flow/views/`` (``VIEW_OUT``).
 ``make views`` ends with ``make views-check``, which fails unless every file is there,
 the LEF reads back with the kit's technology LEF (signal pins on the outline, ``VDD``
 and ``VSS`` on M8 and M9, obstructions on M1 to M7 only), and each Liberty file holds
-the cell ``rpr`` with arcs from ``clk`` and ``pclk``. Each Liberty header names its
+the cell ``rpr`` with arcs from ``clk`` and ``pclk``. It reads each SDC file in OpenSTA
+with ``rpr.v`` and the Liberty files alone, in an interpreter that knows only SDC
+commands and object queries, so that a ``source``, a procedure or a variable fails it,
+and it fails on any warning. It then times each mode on the database at SS, once with
+the project's constraints and once with the written file, and fails unless the worst
+setup and hold slack of every path group agree within 0.01 ps and the counts of timed,
+unconstrained and ``set_max_delay`` endpoints are equal. The views take about 18
+minutes. Each Liberty header names its
 generator (``write_timing_model`` run by ``flow/views.tcl``), the input database with
 its SHA-256, the SPEF and the commit.
 
@@ -628,5 +638,9 @@ Known limits
 - The kit has one set of extraction rules, so ``rpr_ss.spef`` and ``rpr_ff.spef`` hold
   the same parasitics.
 - The models hold the functional mode only. You can time the shift mode with
-  ``rpr_shift.sdc`` on the block's netlist.
+  ``rpr_shift.sdc`` on the block's netlist. Note that OpenSTA 3.1.0 then disables the
+  ``CLK`` to ``GCLK`` arc of every clock gate, because ``scan_en`` is 1, and leaves
+  the flops behind the gates untimed (26,353 unconstrained endpoints on release 1.1's
+  final database), so you must check how your STA tool treats the gates in that
+  mode.
 - The kit has no antenna rules, and the LEF carries no antenna figures.

@@ -4,6 +4,7 @@ set flow_out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/fl
 set view_out [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : "$flow_out/views"}]
 set view_input [expr {[info exists ::env(VIEW_INPUT)] ? $::env(VIEW_INPUT) : "6_final.odb"}]
 set corner $::env(VIEW_CORNER)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(NUM_CORES)
 file mkdir $view_out/work $view_out/logs
@@ -15,7 +16,10 @@ set products {}
 if {$corner ni {ss ff}} {
   error "VIEW_CORNER must be ss or ff, not $corner"
 }
-puts "views: writing the $corner views"
+if {$mode ni {"" func shift}} {
+  error "VIEW_MODE must be func or shift, not $mode"
+}
+puts [expr {$mode eq "" ? "views: writing the $corner views" : "views: writing the $mode constraints at $corner"}]
 source $platform_dir/liberty_suppressions.tcl
 set tag [string toupper $corner]
 foreach vt {LVT RVT SLVT} {
@@ -44,7 +48,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # leaves the last run's SPEF behind. The kit has one set of extraction
 # rules, so both corners get the same parasitics. A database from before
 # detailed routing gets placement estimates, for early views.
-set spef $view_out/rpr_$corner.spef
+set spef [expr {$mode eq "" ? "$view_out/rpr_$corner.spef" : "$view_out/work/rpr_$mode.spef"}]
 set stage_spef [file rootname $database].spef
 set written $view_out/work/rpr_$corner.spef
 set estimated [expr {![regexp {^(5_route|5_eco|5_slew|6_final|7_final)} $view_input]}]
@@ -79,8 +83,38 @@ if {!$estimated} {
   read_spef $spef
   rename_objects $block $clone_names 1
 }
-lappend products $spef
 puts "views: parasitics in $spef"
+
+# List what this session wrote, for the manifest.
+proc list_products {products} {
+  global view_out corner mode run_start
+  set session [expr {$mode eq "" ? $corner : $mode}]
+  set settings [expr {$mode eq "" ? "VIEW_CORNER=$corner" : "VIEW_CORNER=$corner VIEW_MODE=$mode"}]
+  set made [open $view_out/logs/views_$session.made w]
+  foreach product $products {
+    puts $made "[file tail $product]\tOpenROAD [ord::openroad_version] flow/views.tcl $settings, started $run_start, log logs/views_$session.log"
+  }
+  close $made
+}
+
+# Write one mode's constraints as read on this layout, so that the file
+# reads without the sign-off helper. The port delays keep the reference
+# pin that the helper picked by clock arrival on these parasitics, and
+# every exception names its endpoints. Each mode takes a session of its
+# own, because OpenSTA cannot remove a port delay that has a reference
+# pin.
+regexp {^(\d+)_} $view_input -> stage
+set ::clock_tree_built [expr {$stage >= 4}]
+if {$mode ne ""} {
+  file delete $spef
+  read_sdc constraints/rpr_$mode.sdc
+  set constraints $view_out/rpr_$mode.sdc
+  write_sdc -no_timestamp $constraints
+  list_products [list $constraints]
+  puts "views: wrote $constraints"
+  exit
+}
+lappend products $spef
 
 # Read a run-time copy of the functional constraints in which no driving
 # cell sits on a clock port, because write_timing_model counts the clock
@@ -103,8 +137,6 @@ set model_sdc $view_out/work/rpr_func_model.sdc
 set model_file [open $model_sdc w]
 puts $model_file [join $model_lines \n]
 close $model_file
-regexp {^(\d+)_} $view_input -> stage
-set ::clock_tree_built [expr {$stage >= 4}]
 read_sdc $model_sdc
 
 # Write the timing model, then name its generator and source in the header.
@@ -183,23 +215,11 @@ if {$corner eq "ss"} {
   lappend products $view_out/rpr.v $view_out/rpr_pg.v
   puts "views: wrote $view_out/rpr.v and $view_out/rpr_pg.v"
 
-  # Copy the constraints of both modes as sign-off reads them.
-  foreach mode {func shift} {
-    file copy -force constraints/rpr_$mode.sdc $view_out/rpr_$mode.sdc
-    lappend products $view_out/rpr_$mode.sdc
-  }
-  puts "views: copied the func and shift constraints"
-
   # pin map
   set pin_map_dir $view_out
   source flow/pin_map.tcl
   lappend products $view_out/rpr_pins.csv $view_out/rpr_pins.rst
 }
 
-# List what this session wrote, for the manifest.
-set made [open $view_out/logs/views_$corner.made w]
-foreach product $products {
-  puts $made "[file tail $product]\tOpenROAD [ord::openroad_version] flow/views.tcl VIEW_CORNER=$corner, started $run_start, log logs/views_$corner.log"
-}
-close $made
+list_products $products
 puts "views: $corner session done"

@@ -26,13 +26,20 @@ parser.add_argument("--database", required=True, type=Path)
 parser.add_argument("--out", required=True, type=Path)
 args = parser.parse_args()
 
-# collect the runs that made each file
+# Collect the runs that made each file, and refuse a file that two run
+# records claim, such as a constraint file that an older corner session
+# also listed.
 runs = {}
+claimed = {}
 for record in sorted((args.views / "logs").glob("*.made")):
     for line in record.read_text().splitlines():
         name, run = line.split("\t", 1)
         runs[name] = run
+        claimed.setdefault(name, []).append(record.name)
 print(f"manifest: {len(runs)} files named by {args.views / 'logs'}")
+twice = {name: records for name, records in claimed.items() if len(records) > 1}
+if twice:
+    sys.exit(f"manifest: FAIL, more than one run record names {twice}")
 
 # Refuse a file of unknown origin and a run record without its file.
 present = sorted(path.name for path in args.views.iterdir() if path.is_file() and path.name != args.out.name)
