@@ -4,6 +4,49 @@ Release
 Each release of the block is named by its commit, because a clone of the repository
 carries no tags.
 
+Version 1.3
+-----------
+
+Release 1.3 is the engineering change ``strip_fill_wait`` on the database of release
+1.2. It keeps the outline, pins, pin order and clock tree of 1.2, and the place of
+every cell except those of the changed cone.
+
+What changes for users of release 1.2:
+
+- ``CNT_FILL_WAIT`` counts only cycles in which a filter read waits for a requested
+  beat that is not yet written. Release 1.2 also counted the cycles in which a read
+  waited for the lookup to reach its row with every requested beat written, about
+  four for each command, so a command whose rows are all in the window now adds 0.
+- At ``LANES`` = 4, a Cb or Cr block two samples wide gives ``w*h/4`` beats, with the
+  block's own samples only. Release 1.2 gave twice its beats, with columns 2 and 3 of
+  each row outside the block. The block as laid out has ``LANES`` = 2, where no legal
+  block is narrower than a strip, so its netlist and its timing do not change with
+  this item.
+- The hand-off ``rpr_func.sdc`` and ``rpr_shift.sdc`` are plain SDC, written on the
+  final database from the constraints in ``constraints/``: port delays as numbers and
+  every exception with its endpoints. They read in an STA tool with the block's
+  netlist alone. The files of 1.2 were copies of the constraints, which need the
+  sign-off installation's Tcl helper and a loaded design.
+
+Everything else, the ports, registers, clocks, resets, modes and scan chains, is as
+in 1.2.
+
+How 1.3 is built and where it stands (record: ``runs/eco_strip_fill_wait.rst``):
+
+- The frozen design is 1.1, and the counter_clear patches and ECO stages of 1.2 stay
+  as they are. The RTL and test changes are the patches in ``eco/strip_fill_wait/``,
+  which ``make`` applies after the counter_clear patches to a copy under
+  ``build/eco/strip_fill_wait/src``.
+- ``make signoff`` runs the 1.1 stages, the counter_clear stages, then the stages of
+  ``eco/strip_fill_wait/eco.mk`` from 1.2's final database, the views of the last
+  database, the sign-off command on ``signoff/rpr_strip_fill_wait.toml`` and the own
+  checks. ``make signoff-1.2`` still signs off 1.2's own database.
+- Not done yet: the layout of 1.3 and its sign-off. Until ``make signoff`` from an
+  empty build folder has passed on it, release 1.3 is not signed off, and the release
+  database stays 1.2's. The configuration's swept-cell list, its bounds on the cells
+  and nets that the ECO changes, and the ``[[rebuilt]]`` entries of its Liberty views
+  are written from the ECO's first run.
+
 Version 1.2
 -----------
 

@@ -10,6 +10,18 @@ loop-filter bus of a neighbouring block that crosses it through two register sta
 
 ![Finished layout of release 1.2 (the ECO database of `make signoff` at commit 0812373, drawn by `flow/layout_image.py`), cells coloured by unit without fill: the window manager (red) around and under the row of eight banks (dark grey, pairs abutting), the command unit (orange) in the south-west, the APB registers and configuration shadow (brown, yellow) in the south-east, the horizontal filter (green), the vertical filter (blue) in the north-west, the row file (purple) in its framed fence in the north-east, and the bus registers (cyan) in columns at the west and east edges](runs/final_layout_1_2.png)
 
+**Release 1.3** is the engineering change `strip_fill_wait` on release 1.2's database
+(`doc/release.rst`, `runs/eco_strip_fill_wait.rst`). At `LANES` = 4 a Cb or Cr block
+two samples wide gives only its own samples, `CNT_FILL_WAIT` no longer counts cycles
+that wait for the lookup rather than a fill, and the hand-off SDC files are plain SDC
+that reads without the sign-off installation. Its patches, ECO stages and sign-off
+configuration are in the tree, and its patched copy passes the sign-off command's
+bench (16 of 16), mutants (30 of 30) and coverage (99.72% of lines, 99.57% of
+branches), the top-level runs at 4 lanes and the unit testbenches. **Its layout has not
+been made, and it is not signed off.** `make signoff` from an empty build folder builds
+1.1, then 1.2, then 1.3, and did not fit in the run that was started for it (see *What
+is open*). Until it has run, the figures, views and picture below are those of 1.2.
+
 **Release 1.2** is the engineering change `counter_clear` on release 1.1's database: a
 write to a stall counter clears it, and a read of an unlisted address returns zero
 (`doc/release.rst`, `runs/eco_counter_clear.rst`). The outline, pins, placement and
@@ -108,6 +120,17 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
   (`tb/README.rst`).
 - Timing, power and IR drop that involve the SRAM banks rest on a typical-only Liberty
   with a 10% derate, so those figures are estimates.
+- In shift mode, with `scan_en` at 1, OpenSTA 3.1.0 disables the `CLK` to `GCLK`
+  arc of all 386 clock gates (`report_disabled_edges` gives `constant SE=1`), so the
+  flops behind them are not timed in that mode: on release 1.1's final database the
+  views' own timing comparison found 2,764 setup endpoints timed and 26,353
+  unconstrained, with the constraints and with `rpr_shift.sdc` alike. Whether the
+  sign-off command's shift-mode timing sees the same has not been checked.
+- The testbench's own strip figure (`bench_strip_samples_per_cycle`) adds up the
+  samples of its three ratios under Verilator 5.046, so it could hide a slower ratio;
+  `make throughput` measures each ratio on its own (`runs/throughput.rst`).
+- The window unit testbench counts fill waits but does not check them; the rule for
+  `CNT_FILL_WAIT` is checked by the top-level `stalls` run only.
 - The design is flat, so there is no flat timing across a hierarchy to run.
 
 ## Using the repository
@@ -123,13 +146,14 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 | `make eco-route` | ECO with new or resized cells on the routed database (`ECO_CHANGES=FILE`, or `ECO_DEMO_BUFFERS=N`), legalized alone and routed incrementally; not in the default path (`runs/closure_1_1.rst`) |
 | `make slew slew-vt` | slew ECO with buffers, which routes only the changed nets and those it frees beside the new cells, with every other net held as a special net, then threshold-voltage swaps after it; not in the default path (`FINISH_INPUT=5_slew_vt.odb` takes it), because its first result broke the M2 and M3 corner-to-corner spacing (`runs/slew_eco.rst`) |
 | `make final-image` | `runs/final_layout.png`, the finished layout's cells coloured by unit |
-| `make views` | hand-off views: LEF, Liberty at SS and FF, netlists, SPEF, SDC, GDS, pin map and manifest |
+| `make views` | hand-off views: LEF, Liberty at SS and FF, netlists, SPEF, plain SDC of each mode, GDS, pin map and manifest, then `views-check` |
 | `make model` | the Murphi models of the window protocol (needs the `rumur` package) |
 | `make cases` | regenerate the test cases from the reference model |
-| `make signoff` | every stage of release 1.1 to its final database, the engineering change `counter_clear` on it and the hand-off views of the ECO database, then `signoff run signoff/rpr_counter_clear.toml --record` and the own checks on the ECO database (scan shift, four-state run, region and SLVT share, floorplan and scan) |
-| `make signoff-1.1` | the sign-off command on release 1.1's own database and views (`signoff/rpr.toml`) |
-| `make counter-clear-finish` | the ECO stages alone: patched copy, resynthesis, changed cones, placement and repair, held-wire route, threshold-voltage ECO, finishing, into `build/eco/counter_clear/` (`eco/counter_clear/eco.mk`) |
-| `make counter-clear-ci` | bench and mutants of the patched copy (CI runs it) |
+| `make signoff` | every stage of release 1.1 to its final database, the engineering changes `counter_clear` (release 1.2) and `strip_fill_wait` (release 1.3) on it in turn, the hand-off views of the last database, then `signoff run signoff/rpr_strip_fill_wait.toml --record` and the own checks on that database (scan shift, four-state run, region and SLVT share, floorplan and scan) |
+| `make signoff-1.1`, `make signoff-1.2` | the sign-off command on release 1.1's or 1.2's own database and views (`signoff/rpr.toml`, `signoff/rpr_counter_clear.toml`) |
+| `make counter-clear-finish`, `make strip-fill-wait-finish` | the stages of one ECO: patched copy, resynthesis, changed cones, placement and repair, held-wire route, threshold-voltage ECO, hold floor, finishing, into `build/eco/NAME/` (`eco/NAME/eco.mk`) |
+| `make strip-fill-wait-ci` | bench and mutants of the release 1.3 copy, and its top-level testbench at `LANES` = 4 (`strip-fill-wait-lanes`); CI runs it |
+| `make throughput` | the throughput figures of the interface specification at 2 and 4 lanes, on the release 1.3 copy (`runs/throughput.rst`) |
 | `make release` | the hand-off views built again from the final database, then every step of `make signoff` with `--release` in place of `--record` (the sign-off command refuses both together), so that its record check compares the figures with `runs/signoff.csv` (`doc/release.rst`) |
 
 The tools needed are OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys
