@@ -43,9 +43,10 @@ How 1.3 is built and where it stands (record: ``runs/eco_strip_fill_wait.rst``):
   checks. ``make signoff-1.2`` still signs off 1.2's own database.
 - Not done yet: the layout of 1.3 and its sign-off. Until ``make signoff`` from an
   empty build folder has passed on it, release 1.3 is not signed off, and the release
-  database stays 1.2's. The configuration's swept-cell list, its bounds on the cells
-  and nets that the ECO changes, and the ``[[rebuilt]]`` entries of its Liberty views
-  are written from the ECO's first run.
+  database stays 1.2's. The configuration's swept-cell list and its bounds on the
+  cells and nets that the ECO changes come from the place stage of the ECO's first
+  run, which did not reach its end. The ``[[rebuilt]]`` entries of its Liberty views
+  are added once its views exist.
 
 Version 1.2
 -----------

@@ -143,8 +143,43 @@ record, while the eight-thread stages took about as long as there.
    * - counter_clear placement and repair, 8 threads
      - 640
      - 535
+   * - counter_clear held-wire route and its repair route, 8 threads
+     - 3,606
+     - 2,262
+   * - counter_clear extraction, swaps, hold floor and finishing
+     - 794
+     - 756
 
-At that pace the chain from an empty folder, 1.1, then 1.2's ECO, then this ECO, its
-views and the sign-off run, takes about 8.5 hours, more than the session in which it
-ran, so the run was stopped and the change's own stages did not run to their end.
+The run reached the counter_clear final database 6 hours 14 minutes after it started,
+and its make was then stopped, so that the strip_fill_wait stages could start at
+commit f01cad0 on that database at once. At that pace the chain from an empty folder,
+with this ECO, its views (about 18 minutes), the sign-off command and the own checks,
+takes about 8.5 hours, which is more than the session in which it ran.
 
+The strip_fill_wait stages then ran on the counter_clear final database, which had
+repeated the figures of 1.2's record (566 logic and 55 repair cells, 422 swept, 859
+nets to route). Resynthesis took about four minutes and the cone comparison 35 s, with the result
+given above. ``flow/eco_functional.tcl`` took out 464,169 filler cells, added the 268
+cone cells with 268 new nets, moved the 2 endpoints to the new cones, swept 6 cells
+left without loads (five in ``u_window``, one in its reader), and legalized the new
+cells with the 92,811 start cells locked, in 640 s. The repair added no cell. It left
+391 nets to route. The swept-cell list of ``signoff/rpr_strip_fill_wait.swept.toml``
+and the bounds on cells and nets in the configuration were written from this stage.
+
+In the stage's own session, with estimates on the changed nets, SS setup was +0.1 ps
+at ``u_window/u_banks/g_bank[1].addr[0]``, the endpoint of 1.1's worst path (+15.0 ps
+in its sign-off run), and FF hold was -5.7 ps at the scan input of
+``u_window/u_lookup/k2_y[6]``, which two hold rounds did not repair. Whether the
+changed nets lie on those paths was not examined, and the figures after the route and
+extraction were not reached. Note that the cones add 268 cells beside the old logic,
+which stays because it drives other loads, so the new cells load the nets that feed
+them. A change of one gate on the old ``fill_wait`` net would load them less.
+
+.. code-block:: text
+
+   eco: 268 new cells (268 logic, 0 repair), 6 start cells removed, 391 nets to route
+   eco_strip_fill_wait_repaired ss setup: worst slack 0.1 ps, total negative slack 0.0 ps
+   eco_strip_fill_wait_repaired ff hold: worst slack -5.7 ps, total negative slack -5.7 ps
+
+The held-wire route of the 391 nets started with 130 windows, 24.3% of the die.
+ROUTE_STATUS

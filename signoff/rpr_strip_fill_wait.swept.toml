@@ -3,4 +3,10 @@
 
 [frozen]
 except = [
+  "u_window._36_",
+  "u_window._37_",
+  "u_window._40_",
+  "u_window._43_",
+  "u_window.place14336",
+  "u_window.u_reader._1197_",
 ]

@@ -173,7 +173,35 @@ start = "build/eco/counter_clear/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the swept cells are the replaced logic cones and their hold cells, left without loads by the change"
 
-# ECO_SIZE_GOALS
+# The new logic is the cones of CNT_FILL_WAIT's event register and of the
+# window's event clock gate from the resynthesized patch (268 cells). The
+# place stage of the first run added no repair cell, and the bound leaves
+# 12 cells of room for hold and slew repair. These bounds come from that
+# stage (runs/eco_strip_fill_wait.rst); no sign-off run has measured them.
+[[goal]]
+figure = "cells_added"
+max = 280
+
+# the swept old cone cells, as listed
+[[goal]]
+figure = "cells_removed"
+max = 6
+
+# Only threshold-voltage swaps are allowed after the route.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 100
+
+# The 391 nets of the new cones and the start nets whose pins changed, and
+# the 6 nets of the swept cells, which are gone: 397, with room for nets that
+# the held route's repair frees.
+[[goal]]
+figure = "nets_rerouted"
+max = 410
 
 # Timing no worse than release 1.1's, as in release 1.2. In functional mode
 # each corner keeps its 1.1 figure. Shift mode times the counter clear's pclk
