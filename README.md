@@ -103,6 +103,13 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 
 ## What is open
 
+- Release 1.3 has no layout and no sign-off run yet. `make signoff` from an empty build
+  folder was started at commit f10d4e5 and reached release 1.2's database in 6 hours
+  14 minutes, because its detailed route took 12,062 s against 7,150 s in the 1.1
+  record; the strip_fill_wait stages that followed did not reach their end
+  (`runs/eco_strip_fill_wait.rst`). The whole chain takes about 8.5 hours at that
+  pace. The place stage of that run showed SS setup +0.1 ps on 1.1's worst endpoint
+  with estimates on the changed nets, so the ECO's timing goals are at risk.
 - Nothing in the sign-off command is open, and `signoff/pending` is empty. The lock
   check was not applicable in the record run, because that checkout had no locked copy
   of the specification's limits beside it; the release run compared them.
