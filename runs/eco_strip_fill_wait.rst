@@ -182,4 +182,7 @@ them. A change of one gate on the old ``fill_wait`` net would load them less.
    eco_strip_fill_wait_repaired ff hold: worst slack -5.7 ps, total negative slack -5.7 ps
 
 The held-wire route of the 391 nets started with 130 windows, 24.3% of the die.
-ROUTE_STATUS
+Its first round had not finished after 47 minutes (the counter_clear ECO's first
+round took 27 minutes for 860 nets in 109 windows), and the run was stopped there with
+the session, so no routed database, extraction, sign-off run or own check of release
+1.3 exists.

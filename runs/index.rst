@@ -469,7 +469,7 @@ A dash means that the stage did not measure the figure.
      - 13,597 (92,809 cells)
      - ``eco_counter_clear.rst``
    * - chain for release 1.3, ``make signoff`` at f10d4e5 from an empty build folder, then the ``strip_fill_wait`` stages at f01cad0 over it; stopped with the session
-     - 1.1 final database (detailed route 12,062 s); counter_clear ECO
+     - 1.1 final database (detailed route 12,062 s), counter_clear final database, strip_fill_wait placement (SS setup +0.1 ps with estimates); stopped in its held-wire route
      -
      -
      -
