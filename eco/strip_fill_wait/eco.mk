@@ -11,7 +11,7 @@ SFW_STAMPS = $(SFW_OUT)/stamps
 SFW_PATCHES = $(CC_PATCHES) $(SFW_DIR)/rtl.patch $(SFW_DIR)/tests.patch
 SFW_CONFIG = signoff/rpr_$(SFW_NAME).toml
 
-.PHONY: strip-fill-wait-copy strip-fill-wait-bench strip-fill-wait-mutants strip-fill-wait-coverage strip-fill-wait-lanes strip-fill-wait-units strip-fill-wait-synth strip-fill-wait-cones strip-fill-wait-place strip-fill-wait-route strip-fill-wait-vt strip-fill-wait-finish strip-fill-wait-views strip-fill-wait-ci strip-fill-wait-frozen-except
+.PHONY: strip-fill-wait-copy strip-fill-wait-bench strip-fill-wait-mutants strip-fill-wait-coverage strip-fill-wait-lanes strip-fill-wait-units strip-fill-wait-synth strip-fill-wait-cones strip-fill-wait-place strip-fill-wait-route strip-fill-wait-vt strip-fill-wait-setup-repair strip-fill-wait-finish strip-fill-wait-views strip-fill-wait-ci strip-fill-wait-frozen-except
 
 # patched copy of the sources
 $(SFW_STAMPS)/copy.sha: FORCE
@@ -131,21 +131,78 @@ $(SFW_OUT)/5_eco.odb: $(SFW_OUT)/5_route.odb $(STAMPS)/eco.sha
 
 strip-fill-wait-vt: $(SFW_OUT)/5_eco.odb
 
-# Hold back to release 1.2's figures by threshold-voltage swaps: FF hold
+# Floors of the repair and hold stages, release 1.2's figures: FF hold
 # +5.1 ps and SS setup +15.3 ps in its sign-off run.
 SFW_HOLD_FLOOR_PS ?= 5.0
 SFW_SETUP_FLOOR_PS ?= 15.1
 
+# Setup repair of the new logic after the route. The fill-wait cone runs
+# from the fill pointer in the east to the lookup state in the west and back
+# to the event clock gate, and once routed its path missed SS setup by
+# 53 ps after the threshold-voltage swaps (runs/eco_strip_fill_wait.rst).
+# The stage buffers the long nets of the new logic and swaps threshold
+# voltages on the paths still under the floor, and the held-wire route
+# then routes the nets that it changed.
+SFW_TIMING = $(SFW_OUT)/timing
+SFW_SETUP_MARGIN_PS ?= 25
+SFW_BUFFER_LENGTH_UM ?= 15
+SFW_BUFFER_CELL ?= BUFx4f_ASAP7_75t_SL
+SFW_TIMING_RUN = FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(SFW_TIMING) NUM_CORES=$(SFW_THREADS) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  /usr/bin/time -f '%C: %e s elapsed, %M kB peak' \
+  openroad -exit -no_init -no_splash -threads $(SFW_THREADS)
+
+$(SFW_STAMPS)/setup_repair.sha: FORCE
+	@scripts/stamp.sh $@ flow/eco_setup_repair.tcl flow/eco_setup_swaps.tcl flow/eco_common.tcl $(BACK_COMMON)
+
+$(SFW_TIMING)/repair/in.odb: $(SFW_OUT)/5_eco.odb $(SFW_STAMPS)/setup_repair.sha
+	mkdir -p $(SFW_OUT)/logs
+	ECO_NAME=$(SFW_NAME) ECO_REPAIR_WORK=$(SFW_TIMING)/repair ECO_SETUP_MARGIN_PS=$(SFW_SETUP_MARGIN_PS) \
+	  ECO_BUFFER_LENGTH_UM=$(SFW_BUFFER_LENGTH_UM) ECO_BUFFER_CELL=$(SFW_BUFFER_CELL) \
+	  ECO_SETUP_FLOOR_PS=$(SFW_SETUP_FLOOR_PS) ECO_HOLD_FLOOR_PS=$(SFW_HOLD_FLOOR_PS) \
+	  ECO_NEW_CELLS=$(SFW_OUT)/eco_new_cells.txt ECO_ROUTE_NETS=$(SFW_OUT)/eco_route_nets.txt \
+	  $(SFW_RUN) -log $(SFW_OUT)/logs/5_eco_setup_repair.log flow/eco_setup_repair.tcl
+
+$(SFW_TIMING)/route/spliced.odb: $(SFW_TIMING)/repair/in.odb $(SFW_STAMPS)/route.sha
+	rm -f $(SFW_TIMING)/5_route_held.odb
+	set -o pipefail; ECO_ROUTE_IN=$(SFW_TIMING)/repair/in.odb ECO_ROUTE_NETS=$(SFW_TIMING)/repair/nets.txt \
+	  ECO_ROUTE_CELLS=$(SFW_TIMING)/repair/cells.txt ECO_ROUTE_WORK=$(SFW_TIMING)/route \
+	  ECO_ROUTE_OUT=$(SFW_TIMING)/5_route_held.odb $(SFW_ROUTE_ENV) \
+	  /usr/bin/time -f '%C: %e s elapsed, %M kB peak' python3 flow/eco_held_route.py 2>&1 | tee $(SFW_OUT)/logs/5_timing_route.log \
+	  || test -f $(SFW_TIMING)/route/check_drc.rpt
+	test -f $@
+
+$(SFW_TIMING)/5_route.odb: $(SFW_TIMING)/route/spliced.odb $(SFW_STAMPS)/route_repair.sha
+	rm -rf $(SFW_TIMING)/route_repair
+	if [ -f $(SFW_TIMING)/5_route_held.odb ]; then \
+	  cp $(SFW_TIMING)/5_route_held.odb $@; \
+	else \
+	  ECO_ROUTE_WORK=$(SFW_TIMING)/route ECO_REPAIR_WORK=$(SFW_TIMING)/route_repair \
+	    openroad -exit -no_init -no_splash -threads 1 -log $(SFW_OUT)/logs/5_timing_route_repair_input.log flow/eco_held_repair.tcl && \
+	  set -o pipefail && ECO_ROUTE_IN=$(SFW_TIMING)/route_repair/in.odb ECO_ROUTE_NETS=$(SFW_TIMING)/route_repair/nets.txt \
+	    ECO_ROUTE_CELLS=$(SFW_TIMING)/route_repair/cells.txt ECO_ROUTE_WORK=$(SFW_TIMING)/route_repair/work \
+	    ECO_ROUTE_OUT=$@ $(SFW_ROUTE_ENV) \
+	    /usr/bin/time -f '%C: %e s elapsed, %M kB peak' python3 flow/eco_held_route.py 2>&1 | tee $(SFW_OUT)/logs/5_timing_route_repair.log; \
+	fi
+
+# The release's timing ECO and hold floor run again in the repair's folder,
+# where the rerouted database is 5_route.odb.
+$(SFW_TIMING)/5_eco.odb: $(SFW_TIMING)/5_route.odb $(STAMPS)/eco.sha
+	ECO_STEP=extract $(SFW_TIMING_RUN) -log $(SFW_OUT)/logs/5_timing_eco_extract.log flow/eco.tcl
+	$(SFW_TIMING_RUN) -log $(SFW_OUT)/logs/5_timing_eco.log flow/eco.tcl
+
+strip-fill-wait-setup-repair: $(SFW_TIMING)/5_eco.odb
+
 $(SFW_STAMPS)/hold_floor.sha: FORCE
 	@scripts/stamp.sh $@ flow/eco_hold_floor.tcl flow/eco_common.tcl $(BACK_COMMON)
 
-$(SFW_OUT)/5_eco_hold.odb: $(SFW_OUT)/5_eco.odb $(SFW_STAMPS)/hold_floor.sha
+$(SFW_TIMING)/5_eco_hold.odb: $(SFW_TIMING)/5_eco.odb $(SFW_STAMPS)/hold_floor.sha
 	ECO_HOLD_FLOOR_PS=$(SFW_HOLD_FLOOR_PS) ECO_SETUP_FLOOR_PS=$(SFW_SETUP_FLOOR_PS) \
-	  $(SFW_RUN) -log $(SFW_OUT)/logs/5_eco_hold.log flow/eco_hold_floor.tcl
+	  $(SFW_TIMING_RUN) -log $(SFW_OUT)/logs/5_eco_hold.log flow/eco_hold_floor.tcl
 
 # fill, GDS and extraction, as the release's finishing stage
-$(SFW_OUT)/6_final.gds: $(SFW_OUT)/5_eco_hold.odb $(STAMPS)/finish.sha
-	FINISH_INPUT=5_eco_hold.odb FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(SFW_OUT) NUM_CORES=$(BACK_THREADS) \
+$(SFW_OUT)/6_final.gds: $(SFW_TIMING)/5_eco_hold.odb $(STAMPS)/finish.sha
+	FINISH_INPUT=timing/5_eco_hold.odb FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(SFW_OUT) NUM_CORES=$(BACK_THREADS) \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -f '%C: %e s elapsed, %M kB peak' \
 	  openroad -exit -no_init -no_splash -threads $(BACK_THREADS) -log $(SFW_OUT)/logs/6_finish.log flow/finish.tcl
 
