@@ -163,16 +163,19 @@ $(SFW_TIMING)/repair/in.odb: $(SFW_OUT)/5_eco.odb $(SFW_STAMPS)/setup_repair.sha
 	  ECO_NEW_CELLS=$(SFW_OUT)/eco_new_cells.txt ECO_ROUTE_NETS=$(SFW_OUT)/eco_route_nets.txt \
 	  $(SFW_RUN) -log $(SFW_OUT)/logs/5_eco_setup_repair.log flow/eco_setup_repair.tcl
 
-$(SFW_TIMING)/route/spliced.odb: $(SFW_TIMING)/repair/in.odb $(SFW_STAMPS)/route.sha
-	rm -f $(SFW_TIMING)/5_route_held.odb
+# The route moves its spliced database to 5_route_held.odb when the rule
+# check passes, and leaves it in its folder for the repair pass otherwise.
+$(SFW_TIMING)/route/routed: $(SFW_TIMING)/repair/in.odb $(SFW_STAMPS)/route.sha
+	rm -f $(SFW_TIMING)/5_route_held.odb $@
 	set -o pipefail; ECO_ROUTE_IN=$(SFW_TIMING)/repair/in.odb ECO_ROUTE_NETS=$(SFW_TIMING)/repair/nets.txt \
 	  ECO_ROUTE_CELLS=$(SFW_TIMING)/repair/cells.txt ECO_ROUTE_WORK=$(SFW_TIMING)/route \
 	  ECO_ROUTE_OUT=$(SFW_TIMING)/5_route_held.odb $(SFW_ROUTE_ENV) \
 	  /usr/bin/time -f '%C: %e s elapsed, %M kB peak' python3 flow/eco_held_route.py 2>&1 | tee $(SFW_OUT)/logs/5_timing_route.log \
 	  || test -f $(SFW_TIMING)/route/check_drc.rpt
-	test -f $@
+	test -f $(SFW_TIMING)/5_route_held.odb || test -f $(SFW_TIMING)/route/spliced.odb
+	touch $@
 
-$(SFW_TIMING)/5_route.odb: $(SFW_TIMING)/route/spliced.odb $(SFW_STAMPS)/route_repair.sha
+$(SFW_TIMING)/5_route.odb: $(SFW_TIMING)/route/routed $(SFW_STAMPS)/route_repair.sha
 	rm -rf $(SFW_TIMING)/route_repair
 	if [ -f $(SFW_TIMING)/5_route_held.odb ]; then \
 	  cp $(SFW_TIMING)/5_route_held.odb $@; \
