@@ -175,9 +175,8 @@ reason = "the swept cells are the replaced logic cones and their hold cells, lef
 
 # The new logic is the cones of CNT_FILL_WAIT's event register and of the
 # window's event clock gate from the resynthesized patch (268 cells). The
-# place stage of the first run added no repair cell, and the bound leaves
-# 12 cells of room for hold and slew repair. These bounds come from that
-# stage (runs/eco_strip_fill_wait.rst); no sign-off run has measured them.
+# place stage added no repair cell, and the setup repair after the route
+# added 6 buffers, 274 cells in all (runs/eco_strip_fill_wait.rst).
 [[goal]]
 figure = "cells_added"
 max = 280
@@ -196,12 +195,13 @@ max = 0
 figure = "cells_resized"
 max = 100
 
-# The 391 nets of the new cones and the start nets whose pins changed, and
-# the 6 nets of the swept cells, which are gone: 397, with room for nets that
-# the held route's repair frees.
+# The 391 nets of the new cones and the start nets whose pins changed, the
+# 12 held nets that the route's second round freed, the 6 new nets of the
+# setup repair's buffers and the 6 nets of the swept cells, which are gone:
+# 415, with room for nets that a repair pass frees.
 [[goal]]
 figure = "nets_rerouted"
-max = 410
+max = 430
 
 # Timing no worse than release 1.1's, as in release 1.2. In functional mode
 # each corner keeps its 1.1 figure. Shift mode times the counter clear's pclk
