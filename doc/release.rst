@@ -41,12 +41,14 @@ How 1.3 is built and where it stands (record: ``runs/eco_strip_fill_wait.rst``):
   ``eco/strip_fill_wait/eco.mk`` from 1.2's final database, the views of the last
   database, the sign-off command on ``signoff/rpr_strip_fill_wait.toml`` and the own
   checks. ``make signoff-1.2`` still signs off 1.2's own database.
-- Not done yet: the layout of 1.3 and its sign-off. Until ``make signoff`` from an
-  empty build folder has passed on it, release 1.3 is not signed off, and the release
-  database stays 1.2's. The configuration's swept-cell list and its bounds on the
-  cells and nets that the ECO changes come from the place stage of the ECO's first
-  run, which did not reach its end. The ``[[rebuilt]]`` entries of its Liberty views
-  are added once its views exist.
+- The ECO stages after the held-wire route include a setup repair, which buffers the
+  long nets of the new cone and routes them again, because the routed cone missed SS
+  setup (``flow/eco_setup_repair.tcl``).
+- Not done yet: the sign-off of 1.3. Its layout exists, and the sign-off command
+  passed every check on it except two goals, SS hold in both modes at +9.4 ps against
+  1.1's +9.8 ps. Until ``make signoff`` passes and ``make release`` has run, release
+  1.3 is not signed off, its views are not committed, and the release database stays
+  1.2's.
 
 Version 1.2
 -----------

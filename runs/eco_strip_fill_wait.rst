@@ -107,82 +107,244 @@ event registers, whose enable includes the event. The cones of the two endpoints
 Layout
 ------
 
-The layout of the change has not been made yet. It needs release 1.2's final database,
-and no build folder holding one was left, so ``make signoff`` was started from an empty
-build folder at commit f10d4e5 (the ECO stages of 1.3 came in later commits), alone on
-the machine but for short testbench runs, at the pinned thread counts. Its 1.1 stages
-repeated the record of release 1.1 (28,038, 3,365 and 2,226 router markers after the
-0th, 1st and 2nd iterations of the detailed route, as in ``runs/release_1_1.rst``),
-but the detailed route at fourteen threads took 12,062 s, against 7,150 s in that
-record, while the eight-thread stages took about as long as there.
+No build folder holding release 1.2's final database was left, so ``make signoff`` was
+started from an empty build folder at commit f10d4e5, alone on the machine but for
+short testbench runs, at the pinned thread counts. The chain takes longer than one
+session, and each later ``make signoff`` ran in the same build folder at a later
+commit: f01cad0 (the ECO stages), 408bcea (the tests' patch), f0e9408 and feccb1e (the
+setup repair), and 16ccef5 (the configuration's bounds, checked out before the views
+and the sign-off command ran). The content stamps found every stage of 1.1
+and 1.2 up to date in those runs, and only the strip_fill_wait stages ran again. No
+single uninterrupted run of ``make signoff`` from an empty folder exists.
+
+The 1.1 stages repeated the record of release 1.1 (28,038, 3,365 and 2,226 router
+markers after the 0th, 1st and 2nd iterations of the detailed route, as in
+``runs/release_1_1.rst``), but the detailed route at fourteen threads took 12,062 s,
+against 7,150 s in that record, while the eight-thread stages took about as long as
+there. The counter_clear stages repeated the figures of 1.2's record (566 logic and
+55 repair cells, 422 swept, 859 nets to route).
+
+The strip_fill_wait stages then ran on the counter_clear final database. Resynthesis
+took about four minutes and the cone comparison 35 s, with the result given above.
+``flow/eco_functional.tcl`` took out 464,169 filler cells, added the 268 cone cells
+with 268 new nets, moved the 2 endpoints to the new cones, swept 6 cells left without
+loads (five in ``u_window``, one in its reader), and legalized the new cells with the
+92,811 start cells locked, in 640 s. The repair added no cell. It left 391 nets to
+route.
+
+The held-wire route took 5,895 s. Its first round held 26,626 nets around 130
+windows (24.3% of the die) and ended with 15 markers after 16 iterations. The second
+round freed the 12 held nets among their sources and routed 403 nets in 99 windows
+to 0 markers. The rule check over the whole die then found 18 markers on rerouted
+nets, and the repair pass rerouted 5 of them alone to 0 markers in 195 s.
+
+Setup after the route
+~~~~~~~~~~~~~~~~~~~~~
+
+Extracted, the routed database missed SS setup by 245.7 ps on a path of the new
+cone, from the fill pointer to the window's event clock gate. The timing ECO's 28
+swaps to SL left -53.0 ps, and the hold-floor step failed on its setup floor:
+
+.. code-block:: text
+
+   eco: ss setup worst slack -245.7 -> -53.0 ps, total negative slack -253.0 -> -53.0 ps
+   hold_floor: after 0 swaps, ff hold 5.3 ps, ss hold 24.2 ps, ss setup -53.0 ps
+   hold_floor: a floor is still missed; 5_eco_hold.odb is written for the record, and the step fails
+
+The cone's inputs lie far apart. The fill pointer is in ``u_window/u_request`` near
+x = 160 um, other inputs of the cone lie near x = 50 um, and the event clock gate
+near x = 147 um. The ECO places each new cell at the centre of its connections, so the
+path runs east to west and back, with five nets of 23 to 59 um between cells of
+drive x1:
+
+.. code-block:: text
+
+   Cap   Slew  Delay   Time   Description (routed, before the swaps)
+  12.4  199.1  102.0  990.0 ^ u_window/strip_fill_wait_264/Y (AOI21x1_ASAP7_75t_R)
+  15.6  177.3  115.0 1105.0 v u_window/strip_fill_wait_266/Y (NOR2x1_ASAP7_75t_SL)
+  10.0  155.8  109.2 1298.4 ^ u_window/strip_fill_wait_133/Y (OR3x1_ASAP7_75t_R)
+  11.2  180.1   99.9 1452.7 ^ u_window/strip_fill_wait_135/Y (AOI21x1_ASAP7_75t_R)
+                    -245.7   slack (VIOLATED)
+
+The place stage had reported +0.1 ps because its timing had no wire load on the new
+nets. ``read_eco_parasitics`` estimates every net from the placement and then reads
+the start database's SPEF without the changed nets, and the SPEF read drops the
+estimates of the nets that it does not hold. On the placed database the same path
+shows -211.9 ps with the estimates alone and +269.6 ps after the SPEF read, where
+those nets carry only their pin loads (1.0, 1.8 and 0.5 fF). The counter_clear stages
+of release 1.2 use the same procedure; their routed timing was judged after
+extraction, as here.
+
+``repair_timing -setup``, with every start cell and kept net dont_touch, stopped with
+a segmentation fault in ``grt::GlobalRouter::addDirtyNet`` at its first resize, with
+the placement estimate, with the SPEF, with both, and with the routing guides
+cleared; with ``-sequence buffer,split`` it stopped the same way in
+``makeBufferedNetGroute``. The new stage ``flow/eco_setup_repair.tcl`` therefore
+buffers by rule. On the SS paths under 25 ps it puts a ``BUFx4f_ASAP7_75t_SL`` at the
+driver of each net of the new logic that is at least 15 um long and driven by a cell
+of drive x1 or less. That gave 6 buffers and 12 nets to route. It then swaps
+threshold voltages on the paths under a 20.1 ps floor with the hold floor kept, one
+swap (``u_window/u_request/_8213_``, R to L, on a start path through the fill pointer).
+The held-wire route of the 12 nets took 374 s in 13 windows (7.9% of the die) and
+ended with 0 markers, and the rule check found 0 markers on them. After the
+extraction the timing ECO had nothing left to swap:
+
+.. code-block:: text
+
+   eco: ss setup worst slack 20.5 -> 20.5 ps, total negative slack 0.0 -> 0.0 ps
+   eco: ff hold worst slack 5.3 -> 5.3 ps, total negative slack 0.0 -> 0.0 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - This run (s)
-     - Release 1.1 record (s)
-   * - placement
-     - 852
-     - 806
-   * - clock tree
-     - 406
-     - 455
-   * - global route
-     - 2,078
-     - 2,030
-   * - detailed route, 14 threads
-     - 12,062
-     - 7,150
-   * - timing ECO, extraction and swaps
-     - 330
-     - 287
-   * - finishing
-     - 375
-     - 313
-   * - counter_clear placement and repair, 8 threads
-     - 640
-     - 535
-   * - counter_clear held-wire route and its repair route, 8 threads
-     - 3,606
-     - 2,262
-   * - counter_clear extraction, swaps, hold floor and finishing
-     - 794
-     - 756
+   * - SS setup, functional mode
+     - Event clock gate path
+     - Worst
+   * - place stage (new nets without wire load)
+     - +269.6 ps
+     - +0.1 ps
+   * - routed and extracted
+     - -245.7 ps
+     - -245.7 ps
+   * - after the timing ECO's 28 swaps
+     - -53.0 ps
+     - -53.0 ps
+   * - after 6 buffers, 1 swap and the route of 12 nets
+     - +24.8 ps
+     - +20.5 ps (``u_window/u_banks/g_bank[1].u_wdata_gate``)
 
-The run reached the counter_clear final database 6 hours 14 minutes after it started,
-and its make was then stopped, so that the strip_fill_wait stages could start at
-commit f01cad0 on that database at once. At that pace the chain from an empty folder,
-with this ECO, its views (about 18 minutes), the sign-off command and the own checks,
-takes about 8.5 hours, which is more than the session in which it ran.
+The hold-floor step then found nothing under its floors (FF hold +5.3 ps, SS setup
++20.5 ps), and the finishing stage, the views and ``make views-check`` passed.
 
-The strip_fill_wait stages then ran on the counter_clear final database, which had
-repeated the figures of 1.2's record (566 logic and 55 repair cells, 422 swept, 859
-nets to route). Resynthesis took about four minutes and the cone comparison 35 s, with the result
-given above. ``flow/eco_functional.tcl`` took out 464,169 filler cells, added the 268
-cone cells with 268 new nets, moved the 2 endpoints to the new cones, swept 6 cells
-left without loads (five in ``u_window``, one in its reader), and legalized the new
-cells with the 92,811 start cells locked, in 640 s. The repair added no cell. It left
-391 nets to route. The swept-cell list of ``signoff/rpr_strip_fill_wait.swept.toml``
-and the bounds on cells and nets in the configuration were written from this stage.
+.. figure:: final_layout_1_3.png
 
-In the stage's own session, with estimates on the changed nets, SS setup was +0.1 ps
-at ``u_window/u_banks/g_bank[1].addr[0]``, the endpoint of 1.1's worst path (+15.0 ps
-in its sign-off run), and FF hold was -5.7 ps at the scan input of
-``u_window/u_lookup/k2_y[6]``, which two hold rounds did not repair. Whether the
-changed nets lie on those paths was not examined, and the figures after the route and
-extraction were not reached. Note that the cones add 268 cells beside the old logic,
-which stays because it drives other loads, so the new cells load the nets that feed
-them. A change of one gate on the old ``fill_wait`` net would load them less.
+   Finished layout of release 1.3 (``build/eco/strip_fill_wait/6_final.def`` of this
+   run at commit 16ccef5, drawn by ``flow/layout_image.py``), cells coloured by unit
+   as in the README's picture of 1.2.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/rpr_strip_fill_wait.toml -j 14 --record`` on that database gave
 
 .. code-block:: text
 
-   eco: 268 new cells (268 logic, 0 repair), 6 start cells removed, 391 nets to route
-   eco_strip_fill_wait_repaired ss setup: worst slack 0.1 ps, total negative slack 0.0 ps
-   eco_strip_fill_wait_repaired ff hold: worst slack -5.7 ps, total negative slack -5.7 ps
+   FAIL  goals        23 of 25 items passed, 0 s
+           fail hold_slack_func_SS_ns: 0.009354 (at least 0.0098)
+           fail hold_slack_shift_SS_ns: 0.009354 (at least 0.0098)
+   SIGNOFF FAIL rpr_strip_fill_wait (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
 
-The held-wire route of the 391 nets started with 130 windows, 24.3% of the die.
-Its first round had not finished after 47 minutes (the counter_clear ECO's first
-round took 27 minutes for 860 nets in 109 windows), and the run was stopped there with
-the session, so no routed database, extraction, sign-off run or own check of release
-1.3 exists.
+Every other check passed, among them ``lock``, ``frozen`` (7 of 7), ``bench`` (16 of
+16), ``gatesim`` (24 of 24), ``equiv``, ``crossings``, ``slack`` (36 of 36),
+``electrical``, ``routing``, ``drc``, ``lvs`` and ``ir``. The record check wrote its
+15 figures to ``runs/signoff.csv`` in that checkout; they are not committed, because
+the database will change before a release. The own checks passed: scan shift
+(``SCAN PASS: 16 chains, 14650 flops``), the four-state run (``XSIM PASS``), the
+region (11.49%, 0 of 8,278 row file cells outside), the SLVT share (18.07% of 93,077
+cells) and the floorplan and scan check (``FLOORPLAN PASS: 25 items``). The make
+ended with ``signoff: failed steps: signoff-run`` and ``5 passed, 1 failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command)
+     - Release 1.2
+     - This run
+     - Goal
+   * - setup, functional, SS / TT / FF
+     - +15.3 / +183.0 / +238.2 ps
+     - +20.5 / +182.8 / +238.0 ps
+     - 15.0 / 182.6 / 237.6 ps
+   * - hold, functional and shift, SS / TT / FF
+     - +10.0 / +7.7 / +5.1 ps
+     - +9.4 / +7.7 / +5.3 ps
+     - 9.8 / 7.4 / 4.6 ps
+   * - setup, shift, SS / TT / FF
+     - +168.4 / +448.4 / +595.0 ps
+     - +168.4 / +448.4 / +595.0 ps
+     - 15.0 ps
+   * - cells added, removed, resized, moved
+     - 621, 422, -, 0
+     - 274, 6, 11, 0
+     - 280, 6, 100, 0
+   * - nets rerouted
+     - 1,282
+     - 415
+     - 430
+   * - cells in the final database
+     - 92,809
+     - 93,077
+     -
+   * - power, IR drop on VSS
+     - 65.54 mW, 1.73%
+     - 65.56 mW, 1.73% (estimates)
+     -
+
+The missed goals are the release 1.1 figure of SS hold, kept as a goal of both ECOs.
+The worst SS hold path runs from the port ``scan_in[6]`` through its input buffer
+``input948`` (``BUFx2_ASAP7_75t_L``) to the scan input of
+``u_window/u_request/write_data[103]``, with the functional-mode input budget that
+the configuration gives the scan ports (0 ps minimum at the mean register clock
+arrival). Whether release 1.2's worst SS hold path was the same, and what took the
+0.6 ps, was not examined. The flow's own SS hold on the same database read +23.9 ps,
+so the hold-floor step did not see the path; the flow's stages take their port delays
+from the constraints, and whether the difference lies in the scan ports' budget was
+not checked. A swap of ``input948`` to a slower threshold voltage, or a hold floor in
+the flow that times the ports as the configuration does, is the next step; neither
+has been tried.
+
+Stage times
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (threads)
+     - Time
+     - Peak memory
+   * - held-wire route of 391 nets, two rounds, splice and rule check (8)
+     - 5,895 s
+     - 9.0 GB
+   * - repair pass of 5 nets (8)
+     - 195 s
+     - 3.1 GB
+   * - extraction and timing ECO (8)
+     - 76 s and 238 s
+     - 1.2 and 2.9 GB
+   * - hold-floor step, failed on setup (8)
+     - 141 s
+     - 2.7 GB
+   * - setup repair: 6 buffers, 1 swap (8)
+     - 407 s
+     - 3.6 GB
+   * - held-wire route of 12 nets (8)
+     - 374 s
+     - 4.6 GB
+   * - extraction and timing ECO again (8)
+     - 99 s and 295 s
+     - 1.2 and 2.9 GB
+   * - hold-floor step, finishing, views
+     - about 25 minutes together
+     -
+   * - sign-off command (14 jobs) and own checks
+     - about 50 minutes together
+     -
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The place stage of both ECOs times the new nets without wire load, because the SPEF
+  read after the placement estimate drops the estimates (see above). Its hold repair
+  works on the same timing. ``flow/eco_functional.tcl`` is left as it is, because it
+  belongs to the stages of release 1.2, and a change would rebuild them.
+- ``repair_timing`` of the installed OpenROAD stops with a segmentation fault on the
+  routed database, so the setup repair buffers by a fixed rule and swaps threshold
+  voltages. Its timing after the buffers is a guide, because the nets that the buffers
+  split keep their old extraction in that session. The extraction after the route
+  gave +20.5 ps where that guide gave +20.2 ps.
+- The first held-wire route recipe of both ECOs keeps the spliced database as its
+  target, which the route moves away when its rule check passes. Both first routes
+  failed their rule check and went through the repair pass, so this was not hit
+  there; the setup repair's route, which passed at once, has its own marker file.
+- Release 1.3 is not signed off: the sign-off run failed on the SS hold goal, and
+  ``make release`` was not run.

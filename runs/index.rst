@@ -477,3 +477,12 @@ A dash means that the stage did not measure the figure.
      - 28,038 router markers after the 0th iteration, as in the 1.1 record
      -
      - ``eco_strip_fill_wait.rst``
+   * - release 1.3, the same chain resumed at 408bcea to 16ccef5: held-wire route, setup repair of the fill-wait cone, sign-off command and own checks
+     - 1.3 final database; ``SIGNOFF FAIL``, goals (SS hold +9.4 ps against 9.8 ps), every other check and the own checks passing
+     - +20.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 13,622 (93,077 cells)
+     - ``eco_strip_fill_wait.rst``

@@ -230,3 +230,7 @@ strip-fill-wait-ci: $(SFW_SRC)/design.json
 strip-fill-wait-frozen-except: $(SFW_OUT)/5_eco_placed.odb
 	python3 flow/eco_frozen_except.py --swept $(SFW_OUT)/eco_swept_cells.txt \
 	  --out signoff/rpr_$(SFW_NAME).swept.toml --name $(SFW_NAME)
+
+# layout picture of the ECO database for the README
+runs/final_layout_1_3.png: $(SFW_OUT)/6_final.def flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd def_file=$(SFW_OUT)/6_final.def -rd png_file=$@

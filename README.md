@@ -17,10 +17,15 @@ that wait for the lookup rather than a fill, and the hand-off SDC files are plai
 that reads without the sign-off installation. Its patches, ECO stages and sign-off
 configuration are in the tree, and its patched copy passes the sign-off command's
 bench (16 of 16), mutants (30 of 30) and coverage (99.72% of lines, 99.57% of
-branches), the top-level runs at 4 lanes and the unit testbenches. **Its layout has not
-been made, and it is not signed off.** `make signoff` from an empty build folder builds
-1.1, then 1.2, then 1.3, and did not fit in the run that was started for it (see *What
-is open*). Until it has run, the figures, views and picture below are those of 1.2.
+branches), the top-level runs at 4 lanes and the unit testbenches. Its layout has been
+made, but **it is not signed off**. `make signoff`, run from an empty build folder as
+a chain over several sessions (commits f10d4e5 to 16ccef5, each later run finding the
+earlier stages up to date), gave
+`SIGNOFF FAIL rpr_strip_fill_wait (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record`,
+because SS hold is +9.4 ps against the ECO's goal of 1.1's +9.8 ps, in both modes.
+Every other check and the own checks passed, with SS setup +20.5 ps and FF hold
++5.3 ps. `make release` has not been run on it. The figures, views and picture below
+are those of 1.2.
 
 **Release 1.2** is the engineering change `counter_clear` on release 1.1's database: a
 write to a stall counter clears it, and a read of an unlisted address returns zero
@@ -103,13 +108,18 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 
 ## What is open
 
-- Release 1.3 has no layout and no sign-off run yet. `make signoff` from an empty build
-  folder was started at commit f10d4e5 and reached release 1.2's database in 6 hours
-  14 minutes, because its detailed route took 12,062 s against 7,150 s in the 1.1
-  record; the strip_fill_wait stages that followed did not reach their end
-  (`runs/eco_strip_fill_wait.rst`). The whole chain takes about 8.5 hours at that
-  pace. The place stage of that run showed SS setup +0.1 ps on 1.1's worst endpoint
-  with estimates on the changed nets, so the ECO's timing goals are at risk.
+- Release 1.3 is not signed off (`runs/eco_strip_fill_wait.rst`). Its sign-off run
+  missed the SS hold goal by 0.45 ps on the path from `scan_in[6]` through its input
+  buffer to a scan input in `u_window/u_request`, which the flow's own hold timing
+  (+23.9 ps at SS) does not show, and `make release` has not been run. The chain of
+  `make signoff` from an empty build folder takes longer than 8 hours on this machine
+  (its detailed route of 1.1 took 12,062 s against 7,150 s in the 1.1 record, and the
+  ECO's first held-wire route 5,895 s), so it ran across sessions in one build folder.
+- Routed, the ECO's fill-wait cone missed SS setup by 245.7 ps, because its cells sit
+  at the centres of inputs that lie about 110 um apart, and the place stage had timed
+  its nets without wire load. A setup repair stage after the route buffers the cone's
+  long nets by a fixed rule, because OpenROAD's `repair_timing` stops with a
+  segmentation fault on the routed database.
 - Nothing in the sign-off command is open, and `signoff/pending` is empty. The lock
   check was not applicable in the record run, because that checkout had no locked copy
   of the specification's limits beside it; the release run compared them.
@@ -158,7 +168,7 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 | `make cases` | regenerate the test cases from the reference model |
 | `make signoff` | every stage of release 1.1 to its final database, the engineering changes `counter_clear` (release 1.2) and `strip_fill_wait` (release 1.3) on it in turn, the hand-off views of the last database, then `signoff run signoff/rpr_strip_fill_wait.toml --record` and the own checks on that database (scan shift, four-state run, region and SLVT share, floorplan and scan) |
 | `make signoff-1.1`, `make signoff-1.2` | the sign-off command on release 1.1's or 1.2's own database and views (`signoff/rpr.toml`, `signoff/rpr_counter_clear.toml`) |
-| `make counter-clear-finish`, `make strip-fill-wait-finish` | the stages of one ECO: patched copy, resynthesis, changed cones, placement and repair, held-wire route, threshold-voltage ECO, hold floor, finishing, into `build/eco/NAME/` (`eco/NAME/eco.mk`) |
+| `make counter-clear-finish`, `make strip-fill-wait-finish` | the stages of one ECO: patched copy, resynthesis, changed cones, placement and repair, held-wire route, threshold-voltage ECO, (for strip_fill_wait) setup repair with its own route and threshold-voltage ECO, hold floor, finishing, into `build/eco/NAME/` (`eco/NAME/eco.mk`); `make runs/final_layout_1_3.png` draws the 1.3 layout |
 | `make strip-fill-wait-ci` | bench and mutants of the release 1.3 copy, and its top-level testbench at `LANES` = 4 (`strip-fill-wait-lanes`); CI runs it |
 | `make throughput` | the throughput figures of the interface specification at 2 and 4 lanes, on the release 1.3 copy (`runs/throughput.rst`) |
 | `make release` | the hand-off views built again from the final database, then every step of `make signoff` with `--release` in place of `--record` (the sign-off command refuses both together), so that its record check compares the figures with `runs/signoff.csv` (`doc/release.rst`) |
