@@ -287,11 +287,14 @@ The worst SS hold path runs from the port ``scan_in[6]`` through its input buffe
 the configuration gives the scan ports (0 ps minimum at the mean register clock
 arrival). Whether release 1.2's worst SS hold path was the same, and what took the
 0.6 ps, was not examined. The flow's own SS hold on the same database read +23.9 ps,
-so the hold-floor step did not see the path; the flow's stages take their port delays
-from the constraints, and whether the difference lies in the scan ports' budget was
-not checked. A swap of ``input948`` to a slower threshold voltage, or a hold floor in
-the flow that times the ports as the configuration does, is the next step; neither
-has been tried.
+so the hold-floor step did not see the path. A session on the final database with
+the flow's constraints and ``6_final.spef`` shows the same path with the input delay
+starting at 416.9 ps, the clock arrival of the flow's reference register, where the
+sign-off command starts it at 402.4 ps (``u_cfg_shadow/snap_data[34]``); the capture
+side is 452.8 ps in both. The 14.5 ps between the two references is the whole
+difference. A swap of ``input948`` to a slower threshold voltage, or a hold floor in
+the flow that takes the sign-off command's reference, is the next step; neither has
+been tried.
 
 Stage times
 ~~~~~~~~~~~
