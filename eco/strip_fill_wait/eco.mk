@@ -203,9 +203,28 @@ $(SFW_TIMING)/5_eco_hold.odb: $(SFW_TIMING)/5_eco.odb $(SFW_STAMPS)/hold_floor.s
 	ECO_HOLD_FLOOR_PS=$(SFW_HOLD_FLOOR_PS) ECO_SETUP_FLOOR_PS=$(SFW_SETUP_FLOOR_PS) \
 	  $(SFW_TIMING_RUN) -log $(SFW_OUT)/logs/5_eco_hold.log flow/eco_hold_floor.tcl
 
+# Hold floors of one corner each, FF first and then SS, where setup is
+# checked after both. The two-corner hold floor above reads the constraints
+# before the SPEF and over both corners, so its scan input paths start from
+# another reference register than the sign-off's. The SS floor is 0.5 ps over
+# release 1.1's SS hold of +9.8 ps, and the FF floor is the one above.
+SFW_HOLD_SS_FLOOR_PS ?= 10.3
+SFW_HOLD_CORNER_RUN = ECO_SETUP_FLOOR_PS=$(SFW_SETUP_FLOOR_PS) $(SFW_TIMING_RUN)
+
+$(SFW_STAMPS)/hold_corner.sha: FORCE
+	@scripts/stamp.sh $@ flow/eco_hold_corner.tcl constraints/rpr_func.sdc
+
+$(SFW_TIMING)/5_eco_hold_ff.odb: $(SFW_TIMING)/5_eco_hold.odb $(SFW_STAMPS)/hold_corner.sha
+	ECO_HOLD_CORNER=ff ECO_HOLD_FLOOR_PS=$(SFW_HOLD_FLOOR_PS) ECO_HOLD_INPUT=5_eco_hold.odb ECO_HOLD_OUTPUT=$@ \
+	  $(SFW_HOLD_CORNER_RUN) -log $(SFW_OUT)/logs/5_eco_hold_ff.log flow/eco_hold_corner.tcl
+
+$(SFW_TIMING)/5_eco_hold_ss.odb: $(SFW_TIMING)/5_eco_hold_ff.odb $(SFW_STAMPS)/hold_corner.sha
+	ECO_HOLD_CORNER=ss ECO_HOLD_FLOOR_PS=$(SFW_HOLD_SS_FLOOR_PS) ECO_HOLD_INPUT=5_eco_hold_ff.odb ECO_HOLD_OUTPUT=$@ \
+	  $(SFW_HOLD_CORNER_RUN) -log $(SFW_OUT)/logs/5_eco_hold_ss.log flow/eco_hold_corner.tcl
+
 # fill, GDS and extraction, as the release's finishing stage
-$(SFW_OUT)/6_final.gds: $(SFW_TIMING)/5_eco_hold.odb $(STAMPS)/finish.sha
-	FINISH_INPUT=timing/5_eco_hold.odb FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(SFW_OUT) NUM_CORES=$(BACK_THREADS) \
+$(SFW_OUT)/6_final.gds: $(SFW_TIMING)/5_eco_hold_ss.odb $(STAMPS)/finish.sha
+	FINISH_INPUT=timing/5_eco_hold_ss.odb FLOW_HOME=$(FLOW_HOME) FLOW_OUT=$(SFW_OUT) NUM_CORES=$(BACK_THREADS) \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' /usr/bin/time -f '%C: %e s elapsed, %M kB peak' \
 	  openroad -exit -no_init -no_splash -threads $(BACK_THREADS) -log $(SFW_OUT)/logs/6_finish.log flow/finish.tcl
 
