@@ -161,7 +161,12 @@ counter-clear-finish: $(CC_OUT)/6_final.gds
 # the release flow's rules.
 CC_VIEW_OUT = $(CC_OUT)/views
 
+# The views' make takes the database as old, so that the flow's rules do
+# not remake it, and so it would not see a new database either. Views older
+# than the database are removed first.
 counter-clear-views: $(CC_OUT)/6_final.gds
+	@if [ $(CC_OUT)/6_final.odb -nt $(CC_VIEW_OUT)/rpr_ss.lib ]; then \
+	  echo "views: $(CC_VIEW_OUT) is older than $(CC_OUT)/6_final.odb, removing it"; rm -rf $(CC_VIEW_OUT); fi
 	$(MAKE) --no-print-directory -o $(CC_OUT)/6_final.odb -o $(CC_OUT)/6_final.def -o $(CC_OUT)/6_final.gds \
 	  views FLOW_OUT=$(CC_OUT) VIEW_OUT=$(CC_VIEW_OUT)
 

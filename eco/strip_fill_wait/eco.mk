@@ -233,7 +233,12 @@ strip-fill-wait-finish: $(SFW_OUT)/6_final.gds
 # hand-off views of the ECO database
 SFW_VIEW_OUT = $(SFW_OUT)/views
 
+# The views' make takes the database as old, so that the flow's rules do
+# not remake it, and so it would not see a new database either. Views older
+# than the database are removed first.
 strip-fill-wait-views: $(SFW_OUT)/6_final.gds
+	@if [ $(SFW_OUT)/6_final.odb -nt $(SFW_VIEW_OUT)/rpr_ss.lib ]; then \
+	  echo "views: $(SFW_VIEW_OUT) is older than $(SFW_OUT)/6_final.odb, removing it"; rm -rf $(SFW_VIEW_OUT); fi
 	$(MAKE) --no-print-directory -o $(SFW_OUT)/6_final.odb -o $(SFW_OUT)/6_final.def -o $(SFW_OUT)/6_final.gds \
 	  views FLOW_OUT=$(SFW_OUT) VIEW_OUT=$(SFW_VIEW_OUT)
 
