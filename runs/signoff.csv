@@ -29,3 +29,18 @@ rpr_counter_clear,setup_slack_ns,0.015342
 rpr_counter_clear,synth_cells,82227
 rpr_counter_clear,timed_endpoints,61834
 rpr_counter_clear,wire_length_um,777796
+rpr_strip_fill_wait,bench_block16_cycles,213
+rpr_strip_fill_wait,bench_strip_samples_per_cycle,2
+rpr_strip_fill_wait,cell_area_um2,13621.8
+rpr_strip_fill_wait,core_area_um2,32758.2
+rpr_strip_fill_wait,die_area_um2,33561.3
+rpr_strip_fill_wait,excepted_endpoints,2884
+rpr_strip_fill_wait,exceptions,18
+rpr_strip_fill_wait,hold_slack_ns,0.005335
+rpr_strip_fill_wait,max_delays_ns,1
+rpr_strip_fill_wait,period_ns,1
+rpr_strip_fill_wait,power_mw,65.562
+rpr_strip_fill_wait,setup_slack_ns,0.020505
+rpr_strip_fill_wait,synth_cells,82297
+rpr_strip_fill_wait,timed_endpoints,61834
+rpr_strip_fill_wait,wire_length_um,780379

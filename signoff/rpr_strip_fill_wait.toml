@@ -254,3 +254,13 @@ min = 0.0074
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
 min = 0.0046
+
+# Hand-off Liberty views of release 1.3, committed from the views of the ECO
+# database and compared with each new build (doc/release.rst).
+[[rebuilt]]
+committed = "views/strip_fill_wait/rpr_ss.lib"
+built = "build/eco/strip_fill_wait/views/rpr_ss.lib"
+
+[[rebuilt]]
+committed = "views/strip_fill_wait/rpr_ff.lib"
+built = "build/eco/strip_fill_wait/views/rpr_ff.lib"
