@@ -9,13 +9,17 @@ loop-filter bus crosses it from west to east. The interface specification gives 
 behaviour at the ports and registers. This note gives what you need to place, connect,
 time, power and test the block in the chip.
 
-This note goes with release 1.1 (release notes, *Version 1.1*). The block is signed
-off: ``make signoff`` from an empty build folder at commit 3674df9 gave SIGNOFF PASS
-and passed the project's own checks, and ``make release`` at commit 05d2304 judged the
-same database under the release bars (run record *Release 1.1*, in ``runs/``). Where
-a figure below says "release 1.1", it comes from those runs. The hand-off views of the
-release are built from that database. Figures of release 1.0 are kept where they
-explain a choice, and say so.
+This note goes with release 1.3 (release notes, *Version 1.3*), the second
+engineering change on release 1.1's database. Its outline, pins, pin order, clock tree
+and the place of every cell outside the changed logic are those of 1.1, so the pin,
+floorplan, clock and power figures measured on 1.1 hold for it. Where a figure below
+says "release 1.1", it comes from ``make signoff`` from an empty build folder at commit
+3674df9 and ``make release`` at commit 05d2304 (run record *Release 1.1*, in
+``runs/``). Where it says "release 1.3", it comes from ``make signoff`` at commit
+cebad80, the last run of a chain started from an empty build folder, and
+``make release`` at commit 0ba62a7 (run record *Engineering change strip_fill_wait
+(release 1.3)*). The hand-off views of the release are built from 1.3's final
+database. Figures of release 1.0 are kept where they explain a choice, and say so.
 
 Pins
 ----
@@ -193,6 +197,7 @@ The port budgets below are counted from the mean arrival, so the spread of the p
 registers around it matters. The sign-off bar is 50 ps. The sign-off run of release
 1.1 measured 41.3 ps on ``clk`` at SS, with none of the 1,542 port registers over
 (the worst at ``u_vfilter/pred_data[0]``), and 9.5 ps on ``pclk`` (none of 85 over).
+Release 1.3 measured 41.4 ps on ``clk``.
 Release 1.0 had 35.6 ps on ``clk``.
 
 Timing at the boundary
@@ -272,8 +277,9 @@ delay the data. The release models give the exact hold arc of every input.
 Inside the block, the sign-off run of release 1.1 met hold at FF with +4.6 ps, from
 ``u_window/u_banks/w2_lane[17]`` to ``u_window/u_banks/seg_lane[17]``. The timing ECO
 found nothing to change. The output hold slack at FF was +25.6 ps (``apb_pready``).
-Release 1.0 met hold at FF with +1.6 ps, and the second pass had missed it by 68.6 ps
-on 461 endpoints.
+Release 1.3 met hold at FF with +5.3 ps, from ``u_window/u_banks/w2_lane[14]`` to
+``u_window/u_banks/seg_lane[14]``, and SS hold with +22.1 ps. Release 1.0 met hold at
+FF with +1.6 ps, and the second pass had missed it by 68.6 ps on 461 endpoints.
 
 Resets
 ------
@@ -364,8 +370,10 @@ counters and the unlisted addresses, as the table shows.
      - a read completes with ``pslverr``
      - a read returns zero without ``pslverr``
 
-A debugger can therefore dump the whole window of each instance in 1.2 without an
-error. A counter write takes as long as a counter read, several ``pclk`` cycles.
+A debugger can therefore dump the whole window of each instance in 1.2 and 1.3
+without an error. In release 1.3 ``CNT_FILL_WAIT`` counts only cycles in which a
+filter read waits for a requested beat that is not yet written, so a command whose
+rows are all in the window adds nothing to it. A counter write takes as long as a counter read, several ``pclk`` cycles.
 
 What the neighbours must do
 ---------------------------
@@ -491,14 +499,17 @@ chains are stitched again in order of clock arrival, each keeping its own flip-f
 and links longer than 50 um get buffers.
 
 The project's scan shift simulation passed through all 16 chains on release 1.1's
-final netlist (14,650 flip-flops, 1,198 ``clk`` and 2,396 ``pclk`` shift cycles). Only shift is constrained, and there is no capture mode and no
+final netlist (14,650 flip-flops, 1,198 ``clk`` and 2,396 ``pclk`` shift cycles), and
+again on release 1.3's. Only shift is constrained, and there is no capture mode and no
 test pattern.
 
 Hand-off views
 --------------
 
-You build the views with ``make views`` once the final database exists. They are
-written to ``build/flow/views/`` (``VIEW_OUT``).
+You build the views of release 1.3 with ``make strip-fill-wait-views`` once its final
+database exists. They are written to ``build/eco/strip_fill_wait/views/``
+(``VIEW_OUT``). ``make views`` writes those of release 1.1's database to
+``build/flow/views/``.
 
 .. list-table::
    :header-rows: 1

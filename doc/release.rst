@@ -44,11 +44,23 @@ How 1.3 is built and where it stands (record: ``runs/eco_strip_fill_wait.rst``):
 - The ECO stages after the held-wire route include a setup repair, which buffers the
   long nets of the new cone and routes them again, because the routed cone missed SS
   setup (``flow/eco_setup_repair.tcl``).
-- Not done yet: the sign-off of 1.3. Its layout exists, and the sign-off command
-  passed every check on it except two goals, SS hold in both modes at +9.4 ps against
-  1.1's +9.8 ps. Until ``make signoff`` passes and ``make release`` has run, release
-  1.3 is not signed off, its views are not committed, and the release database stays
-  1.2's.
+- After the two-corner hold floor, a hold floor of one corner at a time
+  (``flow/eco_hold_corner.tcl``) times FF and then SS as the sign-off command does,
+  with the SPEF read ahead of the constraints. It swapped one input buffer
+  (``input948``, on ``scan_in[6]``) to RVT, which took SS hold from +9.4 ps to +22.1 ps
+  in the sign-off command.
+- ``make signoff`` ran as a chain from an empty build folder at commit f10d4e5,
+  resumed in the same build folder at later commits, each run finding the earlier
+  stages up to date. Its last run, at commit cebad80, gave
+  ``SIGNOFF PASS rpr_strip_fill_wait: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``
+  and the own checks passed (6 passed, 0 failed). It wrote the
+  ``rpr_strip_fill_wait`` rows of ``runs/signoff.csv``.
+- Its Liberty views are committed in ``views/strip_fill_wait/`` and named by the
+  ``[[rebuilt]]`` entries of ``signoff/rpr_strip_fill_wait.toml``.
+- ``make release`` at commit 0ba62a7, which adds the views and the record, over the
+  same build folder: ``SIGNOFF PASS rpr_strip_fill_wait: 31 passed; not applicable: antenna, levels, faults``, with rebuilt 2 of 2, record 17 of 17 and lock 1 of 1, and the own checks passed (6 passed, 0 failed).
+- No single uninterrupted ``make signoff`` from an empty build folder exists for 1.3,
+  because the chain takes longer than one session on this machine.
 
 Version 1.2
 -----------

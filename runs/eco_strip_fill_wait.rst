@@ -112,8 +112,9 @@ started from an empty build folder at commit f10d4e5, alone on the machine but f
 short testbench runs, at the pinned thread counts. The chain takes longer than one
 session, and each later ``make signoff`` ran in the same build folder at a later
 commit: f01cad0 (the ECO stages), 408bcea (the tests' patch), f0e9408 and feccb1e (the
-setup repair), and 16ccef5 (the configuration's bounds, checked out before the views
-and the sign-off command ran). The content stamps found every stage of 1.1
+setup repair), 16ccef5 (the configuration's bounds, checked out before the views
+and the sign-off command ran), and 3513c05 and cebad80 (the hold floor of one corner
+and the views' rule, below). The content stamps found every stage of 1.1
 and 1.2 up to date in those runs, and only the strip_fill_wait stages ran again. No
 single uninterrupted run of ``make signoff`` from an empty folder exists.
 
@@ -222,8 +223,8 @@ The hold-floor step then found nothing under its floors (FF hold +5.3 ps, SS set
    run at commit 16ccef5, drawn by ``flow/layout_image.py``), cells coloured by unit
    as in the README's picture of 1.2.
 
-Sign-off
-~~~~~~~~
+First sign-off run
+~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/rpr_strip_fill_wait.toml -j 14 --record`` on that database gave
 
@@ -292,9 +293,138 @@ the flow's constraints and ``6_final.spef`` shows the same path with the input d
 starting at 416.9 ps, the clock arrival of the flow's reference register, where the
 sign-off command starts it at 402.4 ps (``u_cfg_shadow/snap_data[34]``); the capture
 side is 452.8 ps in both. The 14.5 ps between the two references is the whole
-difference. A swap of ``input948`` to a slower threshold voltage, or a hold floor in
-the flow that takes the sign-off command's reference, is the next step; neither has
-been tried.
+difference.
+
+Hold floor of one corner
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input budgets count from the register whose clock arrival lies nearest the mean
+arrival, and the constraints choose that register when they are read, over every
+corner loaded. The ECO stages load SS and FF together and read the constraints before
+the SPEF, so they choose it without wire delay and over both corners. The sign-off
+command times one corner in each session, with its SPEF read. A new stage,
+``flow/eco_hold_corner.tcl``, loads one corner, reads the SPEF, then the constraints,
+then the SPEF again, and swaps data-path cells one step slower (SL to L, L to R) on
+hold paths under that corner's floor, keeping a swap only if setup at SS stays above
+15.1 ps. It runs at FF and then at SS, after the two-corner hold floor and before the
+finishing stage. The FF floor stays at 5.0 ps, and the SS floor is 10.3 ps, 0.5 ps
+over release 1.1's +9.8 ps.
+
+.. code-block:: text
+
+   hold_corner: before, ff hold 5.3 ps, ff setup 231.4 ps; floors hold 5.0 ps, setup 15.1 ps
+   hold_corner: after 0 swaps, ff hold 5.3 ps, ff setup 231.4 ps
+   hold_corner: mean clk arrival at ss 436.9 ps
+   hold_corner: before, ss hold 9.8 ps, ss setup 20.5 ps; floors hold 10.3 ps, setup 15.1 ps
+   hold_corner: swap input948 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R, u_window/u_request/write_data[103]$_DFF_P_/SI 9.8 -> 22.6 ps
+   hold_corner: after 1 swaps, ss hold 22.6 ps, ss setup 20.5 ps
+
+The one-corner session read the path at +9.8 ps where the sign-off command had read
++9.4 ps, so 0.4 ps of the difference remains and was not traced. The ECO stages'
+SPEF writes the names of two cloned clock gates and their clock nets with bare
+slashes, and OpenSTA does not find them (90 warnings STA-1648 and STA-1650 in each
+session), so those nets have no parasitics in the flow's timing. The views' SPEF
+escapes them. Whether they account for the 0.4 ps was not examined.
+
+The same session with an unreachable SS floor of 1000 ps made 25 swaps, reached
++22.6 ps and stopped with ``hold_corner: a floor is still missed; ss_bad_missed.odb
+is written for the record, and the step fails`` (exit status 1). A database that
+misses a floor is written under another name, so that make does not take it for the
+stage's output.
+
+``make signoff`` at commit 3513c05 ran the two new stages (152 s and 161 s at eight
+threads) and the finishing stage (345 s), and then found the views up to date. The
+views' make takes the database as old, so that the flow's rules do not remake it, and
+so it kept the views of the database before the swap. The run was stopped in its
+views check, before the sign-off command. Commit cebad80 removes views older than the
+ECO's final database before building them, for both ECOs.
+
+Second sign-off run
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at commit cebad80, over the same build folder, found every stage up
+to date up to the finishing stage, built the views again (four sessions of 65 to
+116 s at four threads, and the views check), and ran the sign-off command and the own
+checks.
+
+.. code-block:: text
+
+   PASS  goals        25 of 25 items passed, 0 s
+   SIGNOFF PASS rpr_strip_fill_wait: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SCAN PASS: 16 chains, 14650 flops, 1198 clk and 2396 pclk shift cycles
+   XSIM PASS
+   region: rowfile_fence area 3764.8 um2, core 32758.2 um2, 11.49% (limit 12%)
+   vt: SLVT share 18.07% of 93077 cells (limit 35%)
+   FLOORPLAN PASS: 25 items
+   signoff: failed steps: none
+   6 passed, 0 failed
+
+The record check wrote its 15 figures to ``runs/signoff.csv``, and commit 0ba62a7
+holds them with the Liberty views of this run and their ``[[rebuilt]]`` entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command)
+     - First run
+     - Second run
+     - Goal
+   * - setup, functional, SS / TT / FF
+     - +20.5 / +182.8 / +238.0 ps
+     - +20.5 / +182.8 / +238.0 ps
+     - 15.0 / 182.6 / 237.6 ps
+   * - hold, functional and shift, SS / TT / FF
+     - +9.4 / +7.7 / +5.3 ps
+     - +22.1 / +16.2 / +5.3 ps
+     - 9.8 / 7.4 / 4.6 ps
+   * - setup, shift, SS / TT / FF
+     - +168.4 / +448.4 / +595.0 ps
+     - +168.4 / +448.4 / +595.0 ps
+     - 15.0 ps
+   * - cells added, removed, resized, moved
+     - 274, 6, 11, 0
+     - 274, 6, 12, 0
+     - 280, 6, 100, 0
+   * - nets rerouted
+     - 415
+     - 415
+     - 430
+   * - port register skew
+     - not kept
+     - 41.4 ps
+     - 50 ps
+   * - power, IR drop on VSS
+     - 65.56 mW, 1.73%
+     - 65.56 mW, 1.73% (estimates)
+     -
+
+The finished layout drawn again from this run's ``6_final.def`` is byte for byte the
+picture above, because a swap of threshold voltage changes no cell's place or unit.
+
+Release run
+~~~~~~~~~~~
+
+``make release`` at commit 0ba62a7, over the same build folder, removed the views,
+built them again from the final database, and ran the sign-off command with
+``--release`` and the own checks.
+
+.. code-block:: text
+
+   PASS  rebuilt      2 of 2 items passed, 3 s
+   PASS  lock         1 of 1 items passed, 4 s
+   PASS  goals        25 of 25 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rpr_strip_fill_wait: 31 passed; not applicable: antenna, levels, faults
+   SCAN PASS: 16 chains, 14650 flops, 1198 clk and 2396 pclk shift cycles
+   XSIM PASS
+   FLOORPLAN PASS: 25 items
+   6 passed, 0 failed
+
+Its figures are those of the second run. The worst slew is 286.4 ps at SS, on the
+scan enable pin of a cloned clock gate in ``u_cmd``, and the worst FF hold path runs
+from ``u_window/u_banks/w2_lane[14]`` to ``seg_lane[14]`` (+5.3 ps). The sign-off
+command's last check ended 2,921 s after its start, and the views, the sign-off
+command and the own checks took about 90 minutes together.
 
 Stage times
 ~~~~~~~~~~~
@@ -326,11 +456,26 @@ Stage times
    * - extraction and timing ECO again (8)
      - 99 s and 295 s
      - 1.2 and 2.9 GB
-   * - hold-floor step, finishing, views
+   * - hold-floor step, finishing, views (first sign-off run)
      - about 25 minutes together
      -
-   * - sign-off command (14 jobs) and own checks
+   * - sign-off command (14 jobs) and own checks (first sign-off run)
      - about 50 minutes together
+     -
+   * - hold floor of one corner, FF and SS (8)
+     - 152 s and 161 s
+     - 1.8 GB each
+   * - finishing (8)
+     - 345 s
+     - 3.3 GB
+   * - views and views check (4 and 1)
+     - about 14 minutes
+     - 2.3 GB
+   * - sign-off command (14 jobs), second run, to its last check
+     - 2,758 s
+     -
+   * - own checks, second run
+     - about 6 minutes
      -
 
 Known weaknesses
@@ -349,5 +494,15 @@ Known weaknesses
   target, which the route moves away when its rule check passes. Both first routes
   failed their rule check and went through the repair pass, so this was not hit
   there; the setup repair's route, which passed at once, has its own marker file.
-- Release 1.3 is not signed off: the sign-off run failed on the SS hold goal, and
-  ``make release`` was not run.
+- The ECO stages before the one-corner hold floor (placement repair, timing ECO,
+  setup repair, two-corner hold floor) still take the port budgets' reference
+  register from the constraints read before the SPEF and over both corners, so their
+  hold figures on input paths can differ from the sign-off command's by up to
+  14.5 ps. These stages belong to release 1.2 or are shared with it, and are left as
+  they are.
+- The flow's sessions leave the nets of two cloned clock gates without parasitics,
+  because the ECO stages' SPEF does not escape the slashes in their names. The
+  one-corner SS session still read the worst hold path 0.4 ps better than the
+  sign-off command.
+- ``make signoff`` from an empty build folder ran as a chain across sessions and
+  commits (f10d4e5 to cebad80) in one build folder. No single uninterrupted run exists.

@@ -486,3 +486,30 @@ A dash means that the stage did not measure the figure.
      - 0
      - 13,622 (93,077 cells)
      - ``eco_strip_fill_wait.rst``
+   * - release 1.3, the same chain resumed at 3513c05: hold floor of one corner at FF and SS, finishing; stopped in the views check, which had kept the views of the database before
+     - 1.3 final database (one swap, ``input948`` to RVT; SS hold +22.6 ps in the flow's one-corner session)
+     - +20.5
+     - 0
+     - +5.3
+     - 0
+     -
+     - 13,622 (93,077 cells)
+     - ``eco_strip_fill_wait.rst``
+   * - release 1.3, the same chain resumed at cebad80: views, sign-off command and own checks
+     - 1.3 final database; ``SIGNOFF PASS``, 29 passed, and the own checks passing (6 passed, 0 failed)
+     - +20.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 13,622 (93,077 cells)
+     - ``eco_strip_fill_wait.rst``
+   * - release 1.3, ``make release`` at 0ba62a7 over the same build folder
+     - 1.3 final database; ``SIGNOFF PASS``, 31 passed (rebuilt 2 of 2, record 17 of 17), and the own checks passing
+     - +20.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 13,622 (93,077 cells)
+     - ``eco_strip_fill_wait.rst``

@@ -8,24 +8,23 @@ size from the current picture. It is one flat ASAP7 block at 1.0 GHz with eight
 256 x 64 SRAM banks, an APB4 register port on its own 200 MHz clock, and a 528-bit
 loop-filter bus of a neighbouring block that crosses it through two register stages.
 
-![Finished layout of release 1.2 (the ECO database of `make signoff` at commit 0812373, drawn by `flow/layout_image.py`), cells coloured by unit without fill: the window manager (red) around and under the row of eight banks (dark grey, pairs abutting), the command unit (orange) in the south-west, the APB registers and configuration shadow (brown, yellow) in the south-east, the horizontal filter (green), the vertical filter (blue) in the north-west, the row file (purple) in its framed fence in the north-east, and the bus registers (cyan) in columns at the west and east edges](runs/final_layout_1_2.png)
+![Finished layout of release 1.3 (the ECO database of `make signoff` at commit cebad80, drawn by `flow/layout_image.py`), cells coloured by unit without fill: the window manager (red) around and under the row of eight banks (dark grey, pairs abutting), the command unit (orange) in the south-west, the APB registers and configuration shadow (brown, yellow) in the south-east, the horizontal filter (green), the vertical filter (blue) in the north-west, the row file (purple) in its framed fence in the north-east, and the bus registers (cyan) in columns at the west and east edges](runs/final_layout_1_3.png)
 
 **Release 1.3** is the engineering change `strip_fill_wait` on release 1.2's database
 (`doc/release.rst`, `runs/eco_strip_fill_wait.rst`). At `LANES` = 4 a Cb or Cr block
 two samples wide gives only its own samples, `CNT_FILL_WAIT` no longer counts cycles
 that wait for the lookup rather than a fill, and the hand-off SDC files are plain SDC
-that reads without the sign-off installation. Its patches, ECO stages and sign-off
-configuration are in the tree, and its patched copy passes the sign-off command's
-bench (16 of 16), mutants (30 of 30) and coverage (99.72% of lines, 99.57% of
-branches), the top-level runs at 4 lanes and the unit testbenches. Its layout has been
-made, but **it is not signed off**. `make signoff`, run from an empty build folder as
-a chain over several sessions (commits f10d4e5 to 16ccef5, each later run finding the
-earlier stages up to date), gave
-`SIGNOFF FAIL rpr_strip_fill_wait (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record`,
-because SS hold is +9.4 ps against the ECO's goal of 1.1's +9.8 ps, in both modes.
-Every other check and the own checks passed, with SS setup +20.5 ps and FF hold
-+5.3 ps. `make release` has not been run on it. The figures, views and picture below
-are those of 1.2.
+that reads without the sign-off installation. The outline, pins and clock tree are
+those of 1.1. `make signoff` ran as a chain from an empty build folder at commit
+f10d4e5, resumed in the same build folder at later commits, each run finding the
+earlier stages up to date. Its last run, at commit cebad80, gave
+`SIGNOFF PASS rpr_strip_fill_wait: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`,
+and the own checks passed. `make release` at commit 0ba62a7, which adds that run's
+views and record, gave
+`SIGNOFF PASS rpr_strip_fill_wait: 31 passed; not applicable: antenna, levels, faults`
+(rebuilt 2 of 2, record 17 of 17) and the own checks passed. No single uninterrupted
+`make signoff` from an empty build folder exists for 1.3, because the chain takes
+longer than one session on this machine.
 
 **Release 1.2** is the engineering change `counter_clear` on release 1.1's database: a
 write to a stall counter clears it, and a read of an unlisted address returns zero
@@ -59,19 +58,24 @@ M2 and M3 kept free for the detailed router, and a lower placement density.
 
 ## Targets and measured results
 
-Release 1.2 against 1.1, from the sign-off command in `make signoff` at commit 0812373
-and `make release` at commit 4dd10b9 (`runs/eco_counter_clear.rst`); every other target
-of the table below measured the same or within the record check's 2% in those runs.
+Releases 1.2 and 1.3 against 1.1, from the sign-off command in `make signoff` at
+commit 0812373 and `make release` at commit 4dd10b9 for 1.2
+(`runs/eco_counter_clear.rst`), and in `make signoff` at commit cebad80 and
+`make release` at commit 0ba62a7 for 1.3 (`runs/eco_strip_fill_wait.rst`); every
+other target of the table below measured the same or within the record check's 2% in
+those runs.
 
-| Figure | Release 1.1 | Release 1.2 |
-| --- | --- | --- |
-| Setup, functional, SS / TT / FF | +15.0 / +182.7 / +237.6 ps | +15.3 / +183.0 / +238.2 ps |
-| Setup, shift, SS / TT / FF | +413.5 / +621.1 / +732.2 ps | +168.4 / +448.4 / +595.0 ps (the clear's crossing paths) |
-| Hold, SS / TT / FF | +9.8 / +7.4 / +4.6 ps | +10.0 / +7.7 / +5.1 ps |
-| Worst slew, SS / TT / FF | 285.5 / 265.0 / 261.5 ps | 286.4 / 265.8 / 261.5 ps |
-| Cells in the final database | 92,610 | 92,809 (621 added, 422 removed, 0 moved) |
-| Routing, DRC, LVS | clean | clean, 1,282 nets rerouted |
-| IR drop, power | 1.73% (VSS), 65.54 mW | 1.73% (VSS), 65.54 mW (estimates) |
+| Figure | Release 1.1 | Release 1.2 | Release 1.3 |
+| --- | --- | --- | --- |
+| Setup, functional, SS / TT / FF | +15.0 / +182.7 / +237.6 ps | +15.3 / +183.0 / +238.2 ps | +20.5 / +182.8 / +238.0 ps |
+| Setup, shift, SS / TT / FF | +413.5 / +621.1 / +732.2 ps | +168.4 / +448.4 / +595.0 ps (the clear's crossing paths) | +168.4 / +448.4 / +595.0 ps |
+| Hold, SS / TT / FF | +9.8 / +7.4 / +4.6 ps | +10.0 / +7.7 / +5.1 ps | +22.1 / +16.2 / +5.3 ps |
+| Worst slew at SS | 285.5 ps | 286.4 ps | 286.4 ps |
+| Port register skew, clk at SS | 41.3 ps | | 41.4 ps |
+| Cells in the final database | 92,610 | 92,809 (621 added, 422 removed, 0 moved) | 93,077 (274 added, 6 removed, 12 resized, 0 moved) |
+| Row file region, SLVT share | 11.49%, 17.94% | | 11.49%, 18.07% |
+| Routing, DRC, LVS | clean | clean, 1,282 nets rerouted | clean, 415 nets rerouted |
+| IR drop, power | 1.73% (VSS), 65.54 mW | 1.73% (VSS), 65.54 mW (estimates) | 1.73% (VSS), 65.56 mW (estimates) |
 
 From the runs of release 1.1: `make signoff` at commit 3674df9 and `make release` at
 commit 05d2304 (`runs/release_1_1.rst`), where the table names no other run.
@@ -108,31 +112,39 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 
 ## What is open
 
-- Release 1.3 is not signed off (`runs/eco_strip_fill_wait.rst`). Its sign-off run
-  missed the SS hold goal by 0.45 ps on the path from `scan_in[6]` through its input
-  buffer to a scan input in `u_window/u_request`, which the flow's own hold timing
-  (+23.9 ps at SS) does not show, and `make release` has not been run. The chain of
-  `make signoff` from an empty build folder takes longer than 8 hours on this machine
-  (its detailed route of 1.1 took 12,062 s against 7,150 s in the 1.1 record, and the
-  ECO's first held-wire route 5,895 s), so it ran across sessions in one build folder.
+- The passing `make signoff` of release 1.3 is the last run of a chain from an empty
+  build folder, resumed across sessions and commits (f10d4e5 to cebad80) in one build
+  folder, because the chain takes longer than 8 hours on this machine (its detailed
+  route of 1.1 took 12,062 s against 7,150 s in the 1.1 record, and the ECO's first
+  held-wire route 5,895 s). No single uninterrupted run exists.
+- Release 1.2's database was rebuilt in that chain with the figures of its record, but
+  `make signoff-1.2` was not run on it, so 1.2 still has no sign-off from an empty
+  build folder.
+- The ECO stages before the one-corner hold floor read the constraints before the SPEF
+  and over SS and FF together, so the reference register of their port budgets is not
+  the sign-off command's, and their hold figures on input paths can be off by up to
+  14.5 ps (`runs/eco_strip_fill_wait.rst`). The one-corner hold floor of 1.3 reads
+  them as the sign-off command does, and still read its worst SS path 0.4 ps better.
 - Routed, the ECO's fill-wait cone missed SS setup by 245.7 ps, because its cells sit
   at the centres of inputs that lie about 110 um apart, and the place stage had timed
   its nets without wire load. A setup repair stage after the route buffers the cone's
   long nets by a fixed rule, because OpenROAD's `repair_timing` stops with a
   segmentation fault on the routed database.
-- Nothing in the sign-off command is open, and `signoff/pending` is empty. The lock
-  check was not applicable in the record run, because that checkout had no locked copy
-  of the specification's limits beside it; the release run compared them.
-- The margins are thin: setup at SS +15.0 ps and hold at FF +4.6 ps.
+- Nothing in the sign-off command is open, and `signoff/pending` is empty. In release
+  1.1's record run the lock check was not applicable, because that checkout had no
+  locked copy of the specification's limits beside it; both runs of 1.3 compared them.
+- The margins are thin: setup at SS +20.5 ps and hold at FF +5.3 ps in release 1.3,
+  +15.0 ps and +4.6 ps in 1.1.
 - The routed ECO with new cells, `make eco-route`, still costs about a full detailed
   route: on the release database, 12 buffers took a 31-minute 0th iteration over the
   whole die with 2,856 markers after it, and the run was stopped in its 1st iteration
   (`runs/release_1_1.rst`). The default path's ECO swaps threshold voltages and keeps
   every wire.
 - Two clock gates that placement cloned have names that OpenROAD's SPEF writer does
-  not escape, so the flow's own timing after extraction and the two Liberty views lack
-  the parasitics of their output nets (0.13 and 0.20 fF). The sign-off command's own
-  extraction has them (`runs/release_1_1.rst`).
+  not escape, so the flow's own timing after extraction lacks the parasitics of their
+  nets (0.13 and 0.20 fF on their outputs). The views' SPEF escapes them, which the
+  views check confirms in release 1.3, and the sign-off command's own extraction has
+  them (`runs/release_1_1.rst`).
 - The two uncovered branches cannot be reached by a legal command at `LANES` = 2
   (`tb/README.rst`).
 - Timing, power and IR drop that involve the SRAM banks rest on a typical-only Liberty
@@ -168,7 +180,7 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
 | `make cases` | regenerate the test cases from the reference model |
 | `make signoff` | every stage of release 1.1 to its final database, the engineering changes `counter_clear` (release 1.2) and `strip_fill_wait` (release 1.3) on it in turn, the hand-off views of the last database, then `signoff run signoff/rpr_strip_fill_wait.toml --record` and the own checks on that database (scan shift, four-state run, region and SLVT share, floorplan and scan) |
 | `make signoff-1.1`, `make signoff-1.2` | the sign-off command on release 1.1's or 1.2's own database and views (`signoff/rpr.toml`, `signoff/rpr_counter_clear.toml`) |
-| `make counter-clear-finish`, `make strip-fill-wait-finish` | the stages of one ECO: patched copy, resynthesis, changed cones, placement and repair, held-wire route, threshold-voltage ECO, (for strip_fill_wait) setup repair with its own route and threshold-voltage ECO, hold floor, finishing, into `build/eco/NAME/` (`eco/NAME/eco.mk`); `make runs/final_layout_1_3.png` draws the 1.3 layout |
+| `make counter-clear-finish`, `make strip-fill-wait-finish` | the stages of one ECO: patched copy, resynthesis, changed cones, placement and repair, held-wire route, threshold-voltage ECO, (for strip_fill_wait) setup repair with its own route and threshold-voltage ECO, hold floor, hold floors of one corner at FF and SS, finishing, into `build/eco/NAME/` (`eco/NAME/eco.mk`); `make runs/final_layout_1_3.png` draws the 1.3 layout |
 | `make strip-fill-wait-ci` | bench and mutants of the release 1.3 copy, and its top-level testbench at `LANES` = 4 (`strip-fill-wait-lanes`); CI runs it |
 | `make throughput` | the throughput figures of the interface specification at 2 and 4 lanes, on the release 1.3 copy (`runs/throughput.rst`) |
 | `make release` | the hand-off views built again from the final database, then every step of `make signoff` with `--release` in place of `--record` (the sign-off command refuses both together), so that its record check compares the figures with `runs/signoff.csv` (`doc/release.rst`) |
