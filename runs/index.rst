@@ -513,3 +513,12 @@ A dash means that the stage did not measure the figure.
      - 0
      - 13,622 (93,077 cells)
      - ``eco_strip_fill_wait.rst``
+   * - release 1.2 on the chain's rebuilt database, ``make signoff-1.2`` at 1523de0 over the same build folder
+     - 1.2 final database; ``SIGNOFF PASS``, 31 passed (rebuilt 2 of 2, record 17 of 17); own checks not run
+     - +15.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 13,597 (92,809 cells)
+     - ``eco_counter_clear.rst``

@@ -37,9 +37,8 @@ database. That run had uncommitted changes to two goals of the ECO's configurati
 which commit 4dd10b9 holds with the views and the record. `make release` at commit
 4dd10b9, over the same build folder, gave
 `SIGNOFF PASS rpr_counter_clear: 31 passed; not applicable: antenna, levels, faults`
-(rebuilt 2 of 2, record 17 of 17) and the own checks passed. A run of `make signoff`
-from an empty build folder has not been made yet, so release 1.2 is not yet signed off
-by the project's own rule.
+(rebuilt 2 of 2, record 17 of 17) and the own checks passed. Its stages were later rebuilt from an empty build folder in the chain of
+release 1.3, and `make signoff-1.2` passed on that database (see What is open).
 
 **Release 1.1** is commit 05d2304 (`doc/release.rst`, `runs/release_1_1.rst`). The
 block is **signed off**. `make signoff` at commit 3674df9, from an empty build folder
@@ -117,9 +116,9 @@ throughput below the specified figures. `doc/plan.rst` gives the counts per unit
   folder, because the chain takes longer than 8 hours on this machine (its detailed
   route of 1.1 took 12,062 s against 7,150 s in the 1.1 record, and the ECO's first
   held-wire route 5,895 s). No single uninterrupted run exists.
-- Release 1.2's database was rebuilt in that chain with the figures of its record, but
-  `make signoff-1.2` was not run on it, so 1.2 still has no sign-off from an empty
-  build folder.
+- Release 1.2's database was rebuilt in that chain with the figures of its record, and
+  `make signoff-1.2` at commit 1523de0 over the same build folder gave ``SIGNOFF PASS rpr_counter_clear: 31 passed; not applicable: antenna, levels, faults`` (rebuilt 2 of 2, record 17 of 17), with the views built again from the rebuilt database equal to the committed ones. The own checks were not run on the 1.2 database in this run. The same
+  caveat of a chain across sessions applies to it.
 - The ECO stages before the one-corner hold floor read the constraints before the SPEF
   and over SS and FF together, so the reference register of their port budgets is not
   the sign-off command's, and their hold figures on input paths can be off by up to
