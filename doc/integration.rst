@@ -565,11 +565,11 @@ assume, so their hold is optimistic by that delay if you also time your own driv
 You can write early views from the clock tree database, for example with
 ``make build/views_early/rpr_ff.lib VIEW_INPUT=4_cts.odb VIEW_OUT=build/views_early``.
 Their SPEF holds placement estimates and their clock latency is that of an unrouted
-tree, so you must not balance the top's clock to them. Both release 1.1 runs built the
-views from the final database and ``make views-check`` passed. The SS and FF Liberty
-files of the record run are committed in ``views/`` (commit 05d2304), and the run
-record *Release 1.1* gives the manifest. Release 1.0's Liberty files are at commit
-0514c47, for a top built on that release.
+tree, so you must not balance the top's clock to them. Both release 1.3 runs built the
+views from its final database and the views check passed. The SS and FF Liberty files
+of release 1.3 are committed in ``views/strip_fill_wait/`` (commit 0ba62a7). For a top
+built on an earlier release, those of release 1.2 are in ``views/counter_clear/``,
+those of release 1.1 in ``views/``, and release 1.0's are at commit 0514c47.
 
 Row file region check
 ---------------------
@@ -634,15 +634,16 @@ bad inputs that fail.
 Known limits
 ------------
 
-- Release 1.1 is signed off with thin margins: setup at SS +15.0 ps and hold at FF
-  +4.6 ps, against the 4 to 6 ps by which hold inside a block can read worse in flat
-  timing at the top. The worst output setup slack at SS is +165.4 ps (``scan_out[0]``)
-  and no pin is over the 320 ps slew limit (worst 285.5 ps at SS).
+- Release 1.3 is signed off with thin margins: setup at SS +20.5 ps and hold at FF
+  +5.3 ps, against the 4 to 6 ps by which hold inside a block can read worse in flat
+  timing at the top. The worst output setup slack at SS is +165.9 ps (``scan_out[0]``,
+  in the sign-off command's timing of ``make release`` at commit 0ba62a7) and no pin
+  is over the 320 ps slew limit (worst 286.4 ps at SS).
 - Two clock gates that placement cloned in the command unit have names with slashes
-  that OpenROAD's SPEF writer does not escape, so the flow's own reading of the SPEF,
-  and with it the two Liberty models, lack the parasitics of their two output nets
-  (0.13 and 0.20 fF) and of some coupling to them (run record *Release 1.1*). The
-  sign-off command's own extraction has every net.
+  that OpenROAD's SPEF writer does not escape, so the flow's own timing after
+  extraction lacks the parasitics of their two output nets (0.13 and 0.20 fF). The
+  hand-off SPEF and Liberty models have them, and the sign-off command's own
+  extraction has every net.
 - The banks have a typical-only Liberty. The constraints derate their cells by 10%,
   but both models take the typical bank timing, so every arc through a bank is an
   estimate.
